@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who worked concrete cases through it. A second reading of the plan and
+the requirements found five more cases (D1 to D5). Each row gives the failing
+case, its severity, what was changed, and the testbench run or layout run
+that covers it. Runs are named as in the testbench's table
+(``tests/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two ingress stages, a scheduler stage, an address register, the read,
+       a pin register and four or five arithmetic stages give 10 to 13
+       cycles from beat to posterior
+     - high
+     - One ingress register; the lane register is the bank's address
+       register; the pair's word is prefetched; four arithmetic stages with
+       the flag compare in the last. Latency 7 and 6
+     - ``latency`` (back-to-back pair), ``workload`` (worst latency over
+       every ancilla)
+   * - R2
+     - Two windows closing after one round share the engine, so the second
+       counted its predecessor's service as well, up to about 1,620 cycles
+     - high
+     - ``window_cycles`` is the service time from taking the node bank;
+       ``window_wait_cycles`` is separate; the two windows of a round are
+       six patches apart and double rounds alternate with single ones
+     - ``workload`` prints both figures; ``step_limit`` has both windows of
+       one round hit the limit
+   * - R3
+     - Patch 3 and patch 4 share posterior word 40 in every lane, so the word
+       was read and written twice without a write mask and the round took
+       about 488 cycles
+     - high
+     - Data qubits issue only as whole words once both patches are complete;
+       beats fill the wait; a half of an invalid patch-round is written back
+       unchanged
+     - ``decode_cases`` (patch boundary, split words), ``workload``
+       (``round_update_cycles``), lane assertion that no read and write meet
+       in one cycle
+   * - R4
+     - One beat or one data group a cycle gives 402 cycles at six lanes
+       against 322
+     - high at 5 or 6 lanes
+     - Every lane takes work from its own sequence every cycle; lanes that a
+       beat leaves idle take data words; budget ceil(1,932 / LANES)
+     - ``workload`` at each lane count tried, recorded in ``runs/``
+   * - R5
+     - A gated counter whose enable is low in reset never sees the edge; a
+       beat offered while the reset falls is taken on the resetting edge
+     - high
+     - Clock-gate enables forced on in reset; every register takes the fully
+       synchronized reset; the link outputs are registers cleared by it
+     - ``power_up`` (four-state start), ``reset_core`` and ``reset_cfg``
+   * - R6
+     - Round 0 and the first windows read history left from before the reset
+     - high
+     - Every history slot is written invalid with a zero syndrome after
+       reset; a first window commits only rounds after the reset
+     - ``power_up`` (24 rounds from unknown SRAM contents, and again after a
+       core reset at round 30)
+   * - R7
+     - A missing ``ro_last`` shows only at the next beat, after 48 ancillas
+       were written, so a model that drops the round disagrees with the RTL
+     - high
+     - Issued updates stand, the rest of the patch is discarded, its data
+       qubits skip the round, its history word is invalid; the model does the
+       same
+     - ``framing`` (missing and early ``ro_last``, wrong tag, extra beat at
+       beats 0, 10 and 19)
+   * - R8
+     - After the cycle limit, peeling and output still ran past 660; a queued
+       window was built from overwritten history without report
+     - high
+     - The step limit counts from the window's start with peeling and output
+       reserved; an overrun window is emitted marked; a window whose history
+       would be overwritten is dropped, emitted marked and counted
+     - ``step_limit``, ``backpressure`` (``corr_ready`` low for eight rounds)
+   * - R9
+     - One staging word deadlocked where data group 20 holds qubits of
+       patches 0 and 1
+     - medium
+     - Three staging words; patch ``p``'s data words issue before patch
+       ``p + 2``'s beats are taken
+     - ``decode_cases`` (patch 0 and 1 boundary), staging occupancy assertion
+       in every run
+   * - R10
+     - A core reset alone reopened the link while the host still held the
+       old configuration
+     - medium
+     - ``CTRL.run`` is cleared by a core reset and holds ``ro_ready`` low;
+       the ingress restarts at a patch 0 beat after ``ro_last``
+     - ``reset_core`` (reset during a history write, a weight write and a
+       correction burst, then a register access in the first cycle after)
+   * - R11
+     - The SRAMs draw about 1.1 W/mm2 before any logic, near the static
+       drop limit with the stock grid
+     - medium
+     - M7 straps, wide M8 and M9 straps, feed points on M9 at the bump sites
+     - Static IR on each rail in the whole sign-off run (after routing)
+   * - R12
+     - Hold buffers after the find loop's address select cost 140 to 180 ps
+       of its 675 ps
+     - medium
+     - Hold delay on register inputs ahead of the select; loop logic budgeted
+       at 500 ps
+     - Setup at SS and hold at FF on the node banks' address pins in the
+       whole sign-off run (after the clock tree)
+   * - R13
+     - A union or compression write built from an older copy of an
+       eight-record word undoes a union made since
+     - medium
+     - Every node write merges into the latest copy of its word
+     - ``decode_cases`` (two unions into one word on consecutive steps)
+   * - D1
+     - A measurement error in a window's last committed round is paired
+       inside that window, but the next window, loaded from the raw history,
+       sees the later defect alone and commits false flips
+     - high
+     - Carry bits for each patch, toggled by committed time edges that cross
+       into the next window, are added to the next window's first-row
+       defects
+     - ``decode_cases`` (carry across the window boundary), ``workload``
+   * - D2
+     - Beats spaced evenly over the round put the second ancilla of a pair
+       four cycles after the first, and the word was written at cycle 10
+     - high
+     - When the partner has not reached the lane within three cycles, the
+       finished half is written with the other half as read, and the word is
+       written again later
+     - ``latency`` (one beat every four cycles)
+   * - D3
+     - A lost last beat closed the wrong patch, so either ``ro_ready`` stayed
+       low for good or every later patch was misaligned
+     - high
+     - A wrong tag closes every patch from the expected one through the
+       tagged one as invalid, discards up to ``ro_last``, and expects the
+       patch after the tagged one
+     - ``framing``
+   * - D4
+     - After an invalid round, checks that still read 1 become false defects
+       in the next round
+     - high
+     - An invalid round's history word holds the previous syndrome, so flip
+       counts and defects compare with the last valid syndrome
+     - ``framing``, ``decode_cases``
+   * - D5
+     - The asynchronously asserted reset dropped ``ro_ready`` and
+       ``corr_valid`` between clock edges, inside a running neighbour's
+       setup window
+     - medium
+     - ``ro_ready``, ``corr_valid`` and ``cfg_ack`` are registers cleared by
+       the synchronized reset of their domain and change only on its edges
+     - ``reset_core``, ``reset_cfg``; the sign-off structure and timing
+       checks see them as register outputs

@@ -1,0 +1,534 @@
+Halley-DEC decoder block specification
+======================================
+
+Halley-DEC is the leakage-tracking syndrome decoder of a superconducting QEC
+controller. The controller chip carries four copies. Each copy serves twelve
+distance-9 rotated surface-code patches of 161 qubits (81 data qubits and 80
+ancillas), 1,932 qubits in all, at a syndrome round of 1 us. For every qubit
+and every round it runs a two-state forward filter that tracks whether the
+qubit has leaked, flags qubits whose leaked posterior passes a threshold, keeps
+a 21-round history of syndromes and flags, and decodes each patch with a
+windowed weighted union-find over 16 rounds that commits the oldest 8. The
+Pauli-frame corrections leave on a 128-bit link.
+
+The block is built for ASAP7 at 1.0 GHz in the SS corner (0.63 V, 100 C), as
+one flat level named ``halley_dec``. Ports, registers and their protocols are
+in the interface description (:doc:`interface`). This document fixes what the
+block computes, bit by bit, and how it is laid out. The Python model under
+``model/`` follows it exactly, and the testbench compares the RTL with the
+model on every correction beat and register read.
+
+Clocks, resets and modes
+------------------------
+
+=================  ===========================  ==============================
+Item               Name                         Value
+=================  ===========================  ==============================
+Core clock         ``clk_core``                 1.000 ns in ``func``
+Register clock     ``clk_cfg``                  4.000 ns in ``func``,
+                                                asynchronous to ``clk_core``
+Resets             ``rst_core_n``, ``rst_cfg_n``  active low, each in its own
+                                                domain
+Modes              ``func``, ``shift``          both clocks 10.000 ns in
+                                                ``shift``
+Lane count         ``LANES``                    4 (4 to 6 allowed)
+=================  ===========================  ==============================
+
+Every register has a synchronous reset taken from its domain's reset
+synchronizer, whose assertion and deassertion are both synchronized (three
+stages in ``clk_core``, two in ``clk_cfg``), because no ASAP7 scan flop has an
+asynchronous reset. All registers of a domain therefore enter and leave reset
+on the same edge. ``ro_ready``, ``corr_valid`` and ``cfg_ack`` are register
+outputs cleared by that synchronized reset, so they change only on a clock edge
+of their own domain, and no SRAM is enabled while its domain is in reset.
+``test_mode`` bypasses the reset synchronizers so that test can control the
+resets. A beat accepted in the last cycles before the synchronized reset
+asserts is lost with the rest of the state.
+
+Every register bank with an enable sits behind a clock-gate wrapper
+(``clock_gate``, the kit's integrated clock gate) whose test enable is
+``scan_en``. The wrapper's enable is forced on while the domain is in reset,
+so that gated banks see the reset edge.
+
+Qubit layout
+------------
+
+Data qubit ``q = 9 i + j`` sits at row ``i`` and column ``j`` (0 to 8). A
+plaquette ``(a, b)`` touches the data qubits ``(a, b)``, ``(a, b+1)``,
+``(a+1, b)`` and ``(a+1, b+1)`` that exist. It is an X check when ``a + b`` is
+even and a Z check when it is odd. The checks are the 64 bulk plaquettes
+(``a`` and ``b`` in 0 to 7) and 16 weight-2 plaquettes: X checks at ``a = -1``
+with ``b`` odd and at ``a = 8`` with ``b`` even, Z checks at ``b = -1`` with
+``a`` even and at ``b = 8`` with ``a`` odd (``a`` and ``b`` in -1 to 8 and
+within 0 to 7 along the edge).
+
+Checks are numbered X first: check ``c`` in 0 to 39 is the ``c``-th X check and
+40 to 79 the Z checks, each group sorted by ``a`` and then ``b``. Ancilla
+``c`` measures check ``c``. Each check lists its data qubits in increasing
+``q``; the position of a data qubit in that list is the check's *space code*
+for it (0 to 3). Every data qubit touches one or two checks of each type.
+
+Readout and rounds
+------------------
+
+A readout beat carries ``ro_patch`` and four ancillas. Beat ``k`` (0 to 19) of
+a patch carries ancillas ``4k`` to ``4k+3``; ancilla ``4k+m`` occupies
+``ro_data[16m+15:16m]``, with the syndrome LLR ``sigma`` in the low byte and
+the leakage LLR ``lambda`` in the high byte, both two's complement. The hard
+syndrome bit is the sign of ``sigma`` (1 when ``sigma < 0``). ``lambda`` is
+ln(P(y | computational) / P(y | leaked)) in units of 1/16 nat. The beat with
+``k = 19`` carries ``ro_last``. Patches arrive in the order 0 to 11 and then 0
+again.
+
+The ingress keeps the expected patch ``P`` and beat ``k``. A beat is accepted
+into the round when its tag equals ``P`` and ``ro_last`` is set exactly when
+``k = 19``. Anything else is a framing error, counted once in
+``FRAMING_COUNT``, and the erroring beat is discarded:
+
+================================  ===========================================
+Case                              Action
+================================  ===========================================
+Tag ``T = P``, ``ro_last`` early  Close ``P`` invalid, expect ``P+1`` beat 0
+  (``k < 19``)
+Tag ``T = P``, ``k = 19`` without Close ``P`` invalid, discard beats up to and
+  ``ro_last``                     including the next ``ro_last``, then expect
+                                  ``P+1`` beat 0
+Tag ``T = P-1`` (an extra beat)   Discard this beat alone; nothing else changes
+Any other tag ``T``               Close ``P``, ``P+1``, ... ``T`` invalid in
+                                  patch order; if the beat has ``ro_last``,
+                                  expect ``T+1`` beat 0, else discard beats up
+                                  to and including the next ``ro_last``, then
+                                  expect ``T+1`` beat 0
+================================  ===========================================
+
+Patch numbers wrap modulo 12. While discarding, beats are accepted at the port
+and dropped, and their tags are not checked. Updates already issued for a
+patch that is then closed invalid stand. An invalid patch-round issues no data
+qubit updates, stages no flags, and writes its history word with the previous
+round's syndrome, no flags and the valid bit clear. The next round's flip
+counts and defects then compare with the last valid syndrome, which is carried
+forward.
+
+Each patch keeps a 16-bit round number and a history slot (0 to 20). Both start
+at 0 after a core reset and advance by one each time the patch closes, valid
+or invalid.
+
+After a core reset ``ro_ready`` stays low until the initialization has ended
+and the host sets ``CTRL.run``. The ingress then synchronizes: it discards
+beats until it sees a patch 0 beat that is either the first beat since ``run``
+was set or follows a beat with ``ro_last``, and accepts that beat as patch 0,
+beat 0. Clearing ``run`` takes effect after the next beat with ``ro_last``;
+setting it again synchronizes again.
+
+Filter arithmetic
+-----------------
+
+Each qubit holds two costs, ``L0`` (not leaked) and ``L1`` (leaked), as
+negative log-probabilities: unsigned 12-bit numbers with 6 fractional bits
+(1/64 nat). Every qubit is updated once per valid round of its patch.
+
+Transition. With the four programmed transition costs ``T00``, ``T01``,
+``T10`` and ``T11`` (12 bits each)::
+
+    P0 = madd(L0 + T00, L1 + T10)
+    P1 = madd(L0 + T01, L1 + T11)
+
+``madd(a, b)`` is max-log addition with an 8-entry correction table, for
+13-bit ``a`` and ``b``::
+
+    m = min(a, b);  d = |a - b|;  i = d >> 5
+    C = CORR[i] if i < 8 else 0
+    x = 4 m - C,  clamped at 0            (8 fractional bits)
+    y = (x + 2) >> 2                      (round to nearest, ties up)
+    madd = min(y, 4095)
+
+``CORR = [147, 99, 64, 41, 26, 16, 10, 6]`` is
+round(256 ln(1 + exp(-(i + 0.5) / 2))), so that each entry covers half a nat
+of ``d``.
+
+Evidence. For an ancilla with leakage LLR ``lambda``::
+
+    lambda >= 0:  E0 = P0,              E1 = min(P1 + 4 lambda, 4095)
+    lambda <  0:  E0 = min(P0 - 4 lambda, 4095),  E1 = P1
+
+For a data qubit, the flip count ``f`` (0 to 4) is the number of its
+neighbouring checks, of both types, whose syndrome bit differs from the
+previous round. With the programmed ``DATA_EVIDENCE[f]`` pair ``(A0, A1)``::
+
+    E0 = min(P0 + A0, 4095),  E1 = min(P1 + A1, 4095)
+
+Normalization and flag::
+
+    n = min(E0, E1);  L0' = E0 - n;  L1' = E1 - n
+    flag = L1' < THRESHOLD
+
+with ``THRESHOLD_ANCILLA`` for ancillas and ``THRESHOLD_DATA`` for data
+qubits. The posterior written back is ``{7'b0, flag, L1', L0'}``. After a core
+reset every posterior is ``L0 = 0``, ``L1 = 640`` and ``flag = 0``.
+
+Every update also adds its 25-bit result ``{flag, L1', L0'}`` into the 32-bit
+``UPDATE_SIGNATURE`` register, modulo 2^32. The sum does not depend on the
+order of updates, so the model predicts it exactly.
+
+Lanes and posterior memory
+--------------------------
+
+Ancillas are numbered ``a = 80 p + c`` and data qubits ``d = 81 p + q`` across
+the twelve patches. Ancilla ``a`` belongs to lane ``a mod LANES`` at position
+``a div LANES``, and data qubit ``d`` to lane ``d mod LANES`` at position
+``d div LANES``. Each lane has a 256x64 posterior bank. Position ``i`` of an
+ancilla lives in word ``i div 2``, and position ``j`` of a data qubit in word
+``128 + j div 2``. Half 0 is bits [31:0], half 1 bits [63:32]. With four lanes
+the ancilla words are 0 to 119 and the data words 128 to 249 (lane 0's last
+data word has one qubit).
+
+The two halves of an ancilla word belong to consecutive beats of one patch.
+A data word can hold qubits of two patches; it is issued only when both
+patches' syndromes are complete, and a half whose patch-round is invalid is
+written back unchanged. The update order within a round is otherwise free, so
+the model and the testbench see only the posteriors' effect on flags, the
+history and ``UPDATE_SIGNATURE``.
+
+History
+-------
+
+One 256x256 bank holds a word per patch-round at address ``21 p + slot``:
+
+=========  =====================================================
+Bits       Content
+=========  =====================================================
+[79:0]     syndrome, bit ``c`` for check ``c``
+[160:80]   data qubit flags, bit ``80 + q``
+[240:161]  ancilla flags, bit ``161 + c``
+[241]      valid
+[255:242]  zero
+=========  =====================================================
+
+A valid word is written once, after the patch's last data qubit update. Up to
+three patch-rounds are open at once, each in a staging word, and patch ``p``'s
+data words issue before patch ``p + 2``'s beats are accepted. After a core
+reset every one of the 256 words is written zero (invalid, zero syndrome), so
+round 0 compares with an all-zero syndrome.
+
+Windows
+-------
+
+Patch ``p`` closes a window when its round ``R`` closes, ``R >= 8`` and
+``R mod 8 = offset(p)``:
+
+======  ========
+Offset  Patches
+======  ========
+0       0, 6
+1       4
+2       1, 7
+3       5
+4       2, 8
+5       10
+6       3, 9
+7       11
+======  ========
+
+Rounds closing two
+windows alternate with rounds closing one, and the two windows of a round are
+six patches apart.
+
+The window covers rounds ``s = R - 15`` to ``R`` and commits ``s`` to
+``s + 7``. Window rows ``r = 0..15`` are rounds ``s + r``. The first window of
+a patch (sequence number 0) closes at ``R = offset(p) + 8``; its rows before
+round 0 hold no defects and commit no data flips.
+
+Closed windows wait in a queue in closing order. The loader reads slots
+``R - 16`` to ``R`` into a free node bank, and the engine then takes the bank.
+A queued window whose loading has not started when its patch closes round
+``R + 5`` (which overwrites slot ``R - 16``) is dropped: it is counted in
+``DROP_COUNT``, sets ``STATUS.dropped``, clears the patch's carry bits, and is
+emitted in its turn as a window with the dropped mark and no flips.
+
+Decoding graph
+--------------
+
+A window has 1,280 nodes, ``n = 80 r + c``, and one boundary node ``B``
+(1280). Every node has up to six edges, each named by the node and an edge
+code:
+
+==========  =====================================================  ==========
+Code        Edge of node (r, c)                                    Weight
+==========  =====================================================  ==========
+0 to 3      space edge through the check's data qubit of that      ``w[2q+t]``
+            space code; the other end is the other check of the
+            same type on that qubit, or ``B``
+4           time edge to (r - 1, c); none for r = 0                ``w[162+c]``
+5           time edge to (r + 1, c); to ``B`` for r = 15           ``w[162+c]``
+==========  =====================================================  ==========
+
+``t`` is 0 for X checks and 1 for Z checks, so each patch has 242 weights
+(``w[0..161]`` space, ``w[162..241]`` time), 4 bits each, the same in every
+round. Weight ``e`` of patch ``p`` is bits ``[4(e mod 16)+3 : 4(e mod 16)]`` of
+word ``16 p + e div 16`` of the weight bank. After a core reset every weight is
+2.
+
+Defects. With ``S(x)`` the syndrome in the history word of round ``x``::
+
+    defect(r, c) = S(s + r)[c] xor S(s + r - 1)[c]     (r > 0)
+    defect(0, c) = S(s)[c] xor S(s - 1)[c] xor carry[p][c]
+
+Erasures. A flagged data qubit ``q`` in row ``r`` gives its two space edges in
+that row weight 0; a flagged ancilla ``c`` in row ``r`` gives its time edges
+codes 4 (if ``r > 0``) and 5 of node ``(r, c)`` weight 0.
+
+Matching engine
+---------------
+
+The engine works on one node bank, a member table and its own registers, one
+*step* at a time. A step is one node bank access, one weight bank read, one
+member table move or one output beat. The engine is built to take one cycle
+per step, and the step count ``W`` of a window, which decides the cycle limit,
+is defined by the rules below so that the model and the RTL agree on it
+exactly.
+
+Node record (16 bits, eight a 128-bit word, node ``n`` in word ``n div 8`` at
+bits ``[16(n mod 8)+15 : 16(n mod 8)]``):
+
+=========  ==================================================================
+Bits       Field
+=========  ==================================================================
+[15:5]     ``link``: 0 for a node outside every cluster, else parent + 1; a
+           root has ``link = n + 1``, a cluster joined to ``B`` has its root's
+           ``link = 1281``
+[4:1]      ``radius``, 0 to 15, saturating
+[0]        ``odd``: at a root, the parity of the cluster's defects
+=========  ==================================================================
+
+Member table (registers, 128 entries, index order is join order): node,
+tree parent (a member index, ``NONE`` for a tree root or ``BOUND`` for an edge
+to ``B``), tree code (the edge code from this node to its tree parent) and a
+defect bit. The tree is a spanning forest of real graph edges; the union-find
+links of the node bank are separate from it.
+
+Loading. The loader reads the 17 history words in round order, writes all 160
+node words of the idle bank (a defect's record is ``link = n + 1``, radius 0,
+``odd = 1``; every other record is 0), and lists the defects in increasing
+node order (at most 64) and the zero-weight edges (at most 32) in row order;
+within a row, data qubits 0 to 80 (X edge, then Z edge, each named by its
+lower-numbered check and that check's space code) and then ancillas 0 to 79
+(code 4, then code 5). A defect or edge past the limit is left out, and the
+window is marked overrun. Loading is not counted in ``W``.
+
+``find(x)``: if ``x = B`` the root is ``B`` at no cost. Otherwise read ``x``
+(1 step); while ``link - 1`` is not the node just read, go to ``link - 1``,
+stopping without a read at ``B``, and read it (1 step each).
+
+Start. ``W = 0`` when the engine takes the bank. Each listed defect is appended
+to the member table as a tree root with its defect bit set (1 step each).
+
+Erasures. Before each listed edge, if ``W + PEEL_RESERVE + 3 > STEP_LIMIT``
+the window is marked overrun and the rest of the edges and all growth are
+skipped. For edge ``(a, code)``: read ``a`` (1 step). If ``a`` is outside
+every cluster and the table is full, mark overrun and skip the edge;
+otherwise write ``a`` as a root with radius 0 and ``odd = 0`` (1 step) and
+append it as a tree root without a defect. Then ``find(a)`` continues from the
+record just read, and the edge is checked as in growth with weight 0.
+
+Growth. Repeat iterations until one finds no odd cluster. An iteration takes
+the members present at its start in index order. For member ``v``:
+
+1. If ``W + PEEL_RESERVE + 3 > STEP_LIMIT``, mark overrun and end growth.
+2. ``rv = find(v)``. If ``rv = B`` or the root's ``odd = 0``, write ``v``
+   with ``link = rv + 1`` if its link is neither its own nor ``rv + 1``
+   (1 step), and go to the next member.
+3. Write ``v`` with ``radius = min(radius + 1, 15)`` and
+   ``link = rv + 1`` (1 step).
+4. For each of ``v``'s edge codes in increasing order, check the edge
+   (1 step, a read of the other end ``u`` with the weight; for ``u = B``
+   only the weight): the edge is grown when
+   ``radius(v) + radius(u) >= w``, with ``radius(B) = 0``. A grown edge is
+   joined as below.
+
+Joining a grown edge of member ``v`` (current root ``rv``) to ``u``:
+
+* ``u`` outside every cluster: if the table is full, mark overrun and join
+  nothing. Else write ``u`` with ``link = rv + 1``, radius 0, ``odd = 0``
+  (1 step) and append ``u`` with tree parent ``v`` and the edge's code seen
+  from ``u``.
+* Otherwise ``ru = find(u)``, continuing from the record just read. If
+  ``ru = rv`` nothing changes.
+* Otherwise the tree is re-rooted: if ``ru = B``, ``v``'s tree is re-rooted at
+  ``v`` and ``v`` hangs from ``u``; else ``u``'s tree is re-rooted at ``u``
+  and ``u`` hangs from ``v`` (``u = B`` hangs ``v`` with ``BOUND``).
+  Re-rooting at ``x`` walks from ``x`` to its tree root, reversing each tree
+  edge, and costs the number of nodes on that walk, ``x`` included; the new
+  hang is made in the walk's first step.
+* The union-find joins the roots: if either root is ``B`` (``u = B`` counts),
+  the other root is written with ``link = 1281`` (1 step). Otherwise the
+  larger root is written with ``link`` = smaller root + 1 (1 step), and the
+  smaller root is written with ``odd`` = ``odd(rv) xor odd(ru)`` (1 step).
+* ``rv`` becomes the joined cluster's root, and the next edge of ``v`` is
+  checked.
+
+Peeling. Each member with its defect bit set, in index order, walks its tree
+from itself to the tree root and toggles every edge on the way, the edge to
+``B`` included (1 step an edge). Before each toggle, if ``W + 3 >
+STEP_LIMIT`` the window is marked overrun and peeling ends. Toggling edge
+``(n, code)`` with ``n = 80 r + c``:
+
+* code 0 to 3 in a committed row (``r <= 7``, and not before round 0): flip
+  the data qubit ``q`` of that code, in the Z flips for an X check and in the
+  X flips for a Z check;
+* code 5 in row 7, or code 4 in row 8: toggle the next carry bit of check
+  ``c``;
+* any other edge: nothing.
+
+Output. The window is emitted as three beats (3 steps), and the patch's carry
+bits become the next carry bits. ``STEP_LIMIT`` (600 after reset) and
+``PEEL_RESERVE`` (64) are registers, so a window's service stays below 660
+cycles with room for the engine's fixed overheads.
+
+Correction beats
+----------------
+
+==========  ===================================================================
+Beat        Content
+==========  ===================================================================
+0           [3:0] patch, [23:8] window sequence number (per patch, from 0 after
+            reset), [39:24] first committed round ``s`` (16 bits), [40] overrun,
+            [41] dropped; other bits zero
+1           [80:0] X flips of data qubits 0 to 80; other bits zero
+2           [80:0] Z flips; ``corr_last`` set
+==========  ===================================================================
+
+Windows leave in closing order. An overrun window also sets ``STATUS.overrun``
+and counts in ``OVERRUN_COUNT``.
+
+Throughput and latency
+----------------------
+
+A round has 1,932 updates, 483 lane cycles with four lanes. With one beat a
+cycle the four lanes spend 240 cycles on ancillas and 243 on data qubits, so
+the budget is met only when every lane issues every cycle, and the scheduler
+fills the cycles that beats leave free with data words of complete patches.
+``ROUND_UPDATE_MAX`` records the worst span from the first to the last lane
+issue of a round (patch 0's first ancilla to patch 11's last data qubit).
+
+Twelve windows every eight rounds leave 666 cycles each. ``WINDOW_CYCLES_MAX``
+records the worst span from the engine taking a node bank to the acceptance of
+the window's last beat (limit 660), and ``WINDOW_WAIT_MAX`` the worst span from
+the window's closing history write to the engine taking it, which must stay
+below about four rounds.
+
+The ancilla pipeline counts edges after the beat is accepted: 0 ingress
+register, 1 lane register (the pair's word was prefetched), 2 to 5 arithmetic
+with the flag compare in the last stage, 6 flag staged, 7 word written with
+both halves. The second ancilla of a pair is one beat behind. When the second
+beat of a pair has not reached the lane register within three cycles of the
+first, the finished half is written with the other half as read, and the word
+is written again when the second half is done, so that the latency stays at
+nine cycles or less however the beats are spaced. ``ANCILLA_LATENCY_MAX``
+records the worst latency from acceptance to the later of the flag staged and
+the word written.
+
+The sustained workload of the testbench uses 0.3% X and 0.3% Z data errors a
+qubit a round, 0.3% measurement errors and 0.1% leakage a qubit a round.
+
+Memories
+--------
+
+==============  =================  =====  =======================================
+Memory          Macro              Count  Use
+==============  =================  =====  =======================================
+Posteriors      fakeram_256x64     LANES  two qubits a word
+History         fakeram7_256x256   1      one word a patch-round, 21 slots a patch
+Edge weights    fakeram_256x64     1      16 words a patch
+Node state      fakeram_256x128    2      160 words a window, ping-ponged
+==============  =================  =====  =======================================
+
+Each macro stands behind a wrapper (``sram_256x64``, ``sram_256x128``,
+``sram_256x256``). The macros have no write mask, so every write is a whole
+word built from the latest copy of that word. After a core reset the
+initialization writes all 256 words of every bank in 256 cycles.
+
+Units
+-----
+
+=====================  =======================================================
+Unit                   Job
+=====================  =======================================================
+``readout_ingress``    Skid buffer, framing check and hard syndrome bits, one
+                       register at the west pins
+``update_scheduler``   Gives every lane an ancilla of the current beat or a
+                       data word of a complete patch every cycle; computes
+                       flip counts; its lane register is the bank's address
+                       register
+``filter_lane``        Prefetched read, four arithmetic stages with the flag
+                       compare in the last, write; one per lane with its
+                       ``sram_256x64``
+``erasure_unit``       Three staging words of syndrome and flags
+``history_control``    Owns ``sram_256x256``; writes each staged word once,
+                       serves previous-syndrome reads and the loader
+``match_engine``       Window queue, loader, growth, find and union, peeling,
+                       carry bits and correction builder; owns both
+                       ``sram_256x128`` node banks and the ``sram_256x64``
+                       weight bank
+``correction_egress``  Output registers and beat sequencing at the east pins
+``config_port``        ``clk_cfg`` side of the register handshake
+``config_registers``   ``clk_core`` register file, weight access, status,
+                       counters and the update signature
+=====================  =======================================================
+
+The top, ``halley_dec``, holds the reset synchronizers (``reset_sync``, three
+stages for ``clk_core`` and two for ``clk_cfg``) and connects the units. The
+instance names that the layout scripts look for are ``gen_lane[k].u_post_bank``,
+``u_history_control.u_hist_bank``, ``u_match_engine.u_node_bank0``,
+``u_match_engine.u_node_bank1`` and ``u_match_engine.u_weight_bank``, each
+with the macro ``u_ram`` inside. Every unit has ``clk``, ``rst`` (the
+synchronized reset, active high) and ``scan_en`` for its clock gates.
+
+Between ``history_control`` and ``match_engine``:
+
+=====================  ====  ==================================================
+Signal                 Dir   Meaning
+=====================  ====  ==================================================
+``close_valid``        out   One-cycle pulse in the cycle that a patch-round's
+                             history word is written (valid or invalid)
+``close_patch[3:0]``   out   Its patch
+``close_round[15:0]``  out   Its round number ``R``
+``close_slot[4:0]``    out   Its slot
+``hist_read_request``  in    Held with the address until granted
+``hist_read_address``  in    ``[7:0]``, ``21 p + slot``
+``hist_read_grant``    out   The request is taken in this cycle
+``hist_read_valid``    out   Two cycles after the grant
+``hist_read_data``     out   ``[255:0]``, with ``hist_read_valid``
+=====================  ====  ==================================================
+
+History writes and previous-syndrome reads go ahead of the loader's reads. A
+read granted after the cycle of ``close_valid`` returns the new word.
+
+Between ``config_registers`` and the units:
+
+================================  ==========================================
+Signal                            Meaning
+================================  ==========================================
+``cfg_run``                       ``CTRL.run``
+``init_done``                     every bank initialized after reset
+``trans_00`` .. ``trans_11``      ``[11:0]`` transition costs
+``threshold_ancilla``, ``_data``  ``[11:0]``
+``data_evidence[0:4]``            ``[23:0]``, ``{A1, A0}``
+``step_limit``, ``peel_reserve``  ``[9:0]``
+``weight_request``, ``_write``,   weight word access to ``match_engine``;
+``_address[7:0]``,                the request is held until
+``_write_data[63:0]``             ``weight_done`` pulses
+``weight_done``,                  from ``match_engine``; read data valid with
+``weight_read_data[63:0]``        ``weight_done``
+``front_init_done``,              from ``history_control`` with the lanes,
+``engine_init_done``              and from ``match_engine``
+``framing_error``                 pulse from ``readout_ingress``
+``window_emitted``,               pulses from ``match_engine``, one per
+``window_overrun``,               window (an overrun or dropped window also
+``window_dropped``                pulses ``window_emitted``)
+``update_valid[LANES-1:0]``,      each lane's finished update and its
+``update_result[LANES][24:0]``    ``{flag, L1', L0'}``
+``round_span_valid``, ``[15:0]``  per round, from ``update_scheduler``
+``latency_valid``, ``[7:0]``      per ancilla, from the lanes
+``window_cycles_valid``,          per window, from ``match_engine``
+``window_wait_valid``, ``[15:0]``
+================================  ==========================================
