@@ -1,0 +1,165 @@
+// Window queue
+
+module match_queue #(
+  parameter int DEPTH = 16
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  // Patch-round closes
+  input  logic        close_valid,
+  input  logic [3:0]  close_patch,
+  input  logic [15:0] close_round,
+  input  logic [4:0]  close_slot,
+  input  logic [15:0] now,
+
+  // Oldest window
+  output logic        head_valid,
+  output logic [3:0]  head_patch,
+  output logic [15:0] head_round,
+  output logic [4:0]  head_slot,
+  output logic [15:0] head_time,
+  output logic        head_dropped,
+  input  logic        pop
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  typedef struct packed {
+    logic [3:0]  patch;
+    logic [15:0] round;
+    logic [4:0]  slot;
+    logic [15:0] time_closed;
+  } window_t;
+
+  // Give each patch its window offset within eight rounds
+  function automatic logic [2:0] offset(logic [3:0] patch);
+    case (patch)
+      4'd0, 4'd6: return 3'd0;
+      4'd4: return 3'd1;
+      4'd1, 4'd7: return 3'd2;
+      4'd5: return 3'd3;
+      4'd2, 4'd8: return 3'd4;
+      4'd10: return 3'd5;
+      4'd3, 4'd9: return 3'd6;
+      default: return 3'd7;
+    endcase
+  endfunction
+
+  logic                  push;
+  logic [INDEX_BITS:0]   head;
+  logic [INDEX_BITS:0]   tail;
+  logic [INDEX_BITS:0]   fill;
+  window_t               windows [DEPTH];
+  logic [DEPTH-1:0]      occupied;
+  logic [2:0]            age [DEPTH];
+  logic [DEPTH-1:0]      dropped;
+
+  // Refuse a window when all entries are taken; this needs about ten rounds of backpressure
+  logic window_closes;
+  logic full;
+
+  // Register the closes, which come from the far side of the history bank
+  logic        closed;
+  logic [3:0]  closed_patch;
+  logic [15:0] closed_round;
+  logic [4:0]  closed_slot;
+  logic [15:0] closed_time;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closed <= 1'b0;
+      closed_patch <= 4'd0;
+      closed_round <= 16'd0;
+      closed_slot <= 5'd0;
+      closed_time <= 16'd0;
+    end else begin
+      closed <= close_valid;
+      closed_patch <= close_patch;
+      closed_round <= close_round;
+      closed_slot <= close_slot;
+      closed_time <= now;
+    end
+  end
+
+  assign window_closes = closed && closed_round >= 16'd8 && closed_round[2:0] == offset(closed_patch);
+  assign fill = tail - head;
+  assign full = fill == (INDEX_BITS + 1)'(DEPTH);
+  assign push = window_closes && !full;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      if (push) begin
+        tail <= tail + 1'b1;
+      end
+      if (pop && head_valid) begin
+        head <= head + 1'b1;
+      end
+    end
+  end
+
+  // Store each window once, one gated bank each
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_window
+    logic    write;
+    logic    gated_clk;
+    window_t stored;
+
+    assign write = push && tail[INDEX_BITS-1:0] == INDEX_BITS'(i);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .force_on    (rst),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored <= '{patch: closed_patch, round: closed_round, slot: closed_slot, time_closed: closed_time};
+    end
+
+    assign windows[i] = stored;
+
+    // Drop a window that its patch's fifth later close would overwrite
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        occupied[i] <= 1'b0;
+        age[i] <= 3'd0;
+        dropped[i] <= 1'b0;
+      end else if (write) begin
+        occupied[i] <= 1'b1;
+        age[i] <= 3'd0;
+        dropped[i] <= 1'b0;
+      end else begin
+        if (pop && head_valid && head[INDEX_BITS-1:0] == INDEX_BITS'(i)) begin
+          occupied[i] <= 1'b0;
+        end
+        if (occupied[i] && closed && closed_patch == stored.patch && age[i] != 3'd5) begin
+          age[i] <= age[i] + 3'd1;
+          dropped[i] <= dropped[i] || age[i] == 3'd4;
+        end
+      end
+    end
+  end
+
+  // Show the head, counting a drop that happens in this cycle
+  logic [INDEX_BITS-1:0] head_index;
+
+  assign head_index = head[INDEX_BITS-1:0];
+  assign head_valid = head != tail;
+  assign head_patch = windows[head_index].patch;
+  assign head_round = windows[head_index].round;
+  assign head_slot = windows[head_index].slot;
+  assign head_time = windows[head_index].time_closed;
+  assign head_dropped = dropped[head_index]
+                        || (closed && closed_patch == head_patch && age[head_index] == 3'd4)
+                        || (close_valid && close_patch == head_patch && age[head_index] == 3'd4);
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    window_closes |-> !full);
+
+endmodule
