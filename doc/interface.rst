@@ -151,7 +151,7 @@ them.
 Weight words ``i = 16 p + k`` (0 to 191) hold patch ``p``'s weights. Writing
 half 0 loads a holding register and leaves the bank alone; writing half 1
 writes the bank word ``{cfg_wdata, holding}``. Reading either half reads the
-bank. After a core reset every bank word is 0x2222222222222222.
+bank. The holding register resets to 0x22222222. After a core reset every bank word is 0x2222222222222222.
 
 Resets
 ------
@@ -197,7 +197,8 @@ readout flows                             acknowledge use the new value;
 Weight write while the engine decodes     The engine's reads go first and the
                                           write waits; windows that start after
                                           the acknowledge use the new word, a
-                                          window in progress may use either
+                                          window in progress uses the words
+                                          that it copied when it started
 Weight read while the engine decodes      The read waits for a free cycle and
                                           returns the word in the bank then
 W1C write to ``STATUS`` in the cycle of   The event wins and the bit stays set
@@ -216,7 +217,10 @@ Register access in the first cycle after  Taken; the core side carries it out
 either reset ends                         after its initialization
 ``corr_ready`` low for many rounds        Windows queue, and those whose
                                           history would be overwritten are
-                                          dropped and emitted marked
+                                          dropped and emitted marked; the
+                                          queue holds 16 windows, so after
+                                          about ten rounds of backpressure
+                                          further windows are lost unmarked
 ========================================  =====================================
 
 Test and scan

@@ -94,6 +94,8 @@ Tag ``T = P``, ``k = 19`` without Close ``P`` invalid, discard beats up to and
   ``ro_last``                     including the next ``ro_last``, then expect
                                   ``P+1`` beat 0
 Tag ``T = P-1`` (an extra beat)   Discard this beat alone; nothing else changes
+Tag 12 to 15                      Treated as a bad beat of ``P``: close ``P``
+                                  invalid, then as for a wrong tag ``T = P``
 Any other tag ``T``               Close ``P``, ``P+1``, ... ``T`` invalid in
                                   patch order; if the beat has ``ro_last``,
                                   expect ``T+1`` beat 0, else discard beats up
@@ -117,8 +119,12 @@ After a core reset ``ro_ready`` stays low until the initialization has ended
 and the host sets ``CTRL.run``. The ingress then synchronizes: it discards
 beats until it sees a patch 0 beat that is either the first beat since ``run``
 was set or follows a beat with ``ro_last``, and accepts that beat as patch 0,
-beat 0. Clearing ``run`` takes effect after the next beat with ``ro_last``;
-setting it again synchronizes again.
+beat 0. That beat then goes through the framing check like any other.
+Clearing ``run`` takes effect after the next beat with ``ro_last``; setting it
+again before then cancels the stop, and setting it later synchronizes again.
+The patches of the round that follow the stopped one are not closed: they
+write no history and keep their round numbers. The block is idle only when it
+stops after patch 11.
 
 Filter arithmetic
 -----------------
@@ -238,7 +244,7 @@ The window covers rounds ``s = R - 15`` to ``R`` and commits ``s`` to
 a patch (sequence number 0) closes at ``R = offset(p) + 8``; its rows before
 round 0 hold no defects and commit no data flips.
 
-Closed windows wait in a queue in closing order. The loader reads slots
+Closed windows wait in a queue of 16 in closing order. The loader reads slots
 ``R - 16`` to ``R`` into a free node bank, and the engine then takes the bank.
 A queued window whose loading has not started when its patch closes round
 ``R + 5`` (which overwrites slot ``R - 16``) is dropped: it is counted in
@@ -283,7 +289,7 @@ Matching engine
 The engine works on one node bank, a member table and its own registers, one
 *step* at a time. A step is one node bank access, one weight bank read, one
 member table move or one output beat. The engine is built to take one cycle
-per step, and the step count ``W`` of a window, which decides the cycle limit,
+per step or less, and the step count ``W`` of a window, which decides the cycle limit,
 is defined by the rules below so that the model and the RTL agree on it
 exactly.
 
@@ -325,9 +331,10 @@ to the member table as a tree root with its defect bit set (1 step each).
 Erasures. Before each listed edge, if ``W + PEEL_RESERVE + 3 > STEP_LIMIT``
 the window is marked overrun and the rest of the edges and all growth are
 skipped. For edge ``(a, code)``: read ``a`` (1 step). If ``a`` is outside
-every cluster and the table is full, mark overrun and skip the edge;
-otherwise write ``a`` as a root with radius 0 and ``odd = 0`` (1 step) and
-append it as a tree root without a defect. Then ``find(a)`` continues from the
+every cluster, it is opened as a cluster of its own: if the table is full,
+mark overrun and skip the edge, else write ``a`` as a root with radius 0 and
+``odd = 0`` (1 step) and append it as a tree root without a defect. A node
+already in a cluster is not written. Then ``find(a)`` continues from the
 record just read, and the edge is checked as in growth with weight 0.
 
 Growth. Repeat iterations until one finds no odd cluster. An iteration takes
@@ -339,7 +346,8 @@ the members present at its start in index order. For member ``v``:
    (1 step), and go to the next member.
 3. Write ``v`` with ``radius = min(radius + 1, 15)`` and
    ``link = rv + 1`` (1 step).
-4. For each of ``v``'s edge codes in increasing order, check the edge
+4. For each of ``v``'s edge codes in increasing order, check the edge with
+   its programmed weight (an erased edge was joined in the erasure phase)
    (1 step, a read of the other end ``u`` with the weight; for ``u = B``
    only the weight): the edge is grown when
    ``radius(v) + radius(u) >= w``, with ``radius(B) = 0``. A grown edge is

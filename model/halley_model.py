@@ -141,7 +141,7 @@ class HalleyModel:
         self.peel_reserve = RESET_PEEL_RESERVE
         self.data_evidence = [list(pair) for pair in RESET_DATA_EVIDENCE]
         self.weights = [RESET_WEIGHT_WORD] * (PATCHES * WEIGHT_WORDS)
-        self.weight_holding = 0
+        self.weight_holding = 0x22222222
 
         self.status_overrun = 0
         self.status_dropped = 0
