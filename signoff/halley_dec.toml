@@ -29,6 +29,36 @@ model = ["tests/models/fakeram_256x128.sv"]
 name = "fakeram7_256x256"
 model = ["tests/models/fakeram7_256x256.sv"]
 
+# Ports that the specification gives no budget
+# The tester moves scan_in half a period after the edge and samples scan_out half a period before the next one.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_pct = [50, 50]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_pct = [0, 50]
+load_ff = 4.0
+
+# The resets enter reset synchronizers and are bounded by a maximum delay.
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+# Shift mode times every port from the tester as scan_in and scan_out.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [50, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

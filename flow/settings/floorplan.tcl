@@ -1,0 +1,48 @@
+# Floorplan stage settings
+
+# Outline
+# The core height is a whole number of 2.16 um steps, the least common multiple of the row height and the M4 pitch.
+set core_utilization 0.56
+set core_aspect 1.5
+set core_margin 2.16
+set core_step 2.16
+set width_step 0.216
+set site asap7sc7p5t
+# Give the core as {width height} in um to hold the outline once the RTL is frozen.
+set core_size {}
+
+# Scan swap
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set async_inputs {rst_core_n rst_cfg_n}
+
+# Macros
+# Positions are shares of the core width, and gaps, halos and keep-outs are in um.
+set posterior_columns {0.0 0.26}
+set history_center 0.5
+set node_left 0.66
+set node_gap 21.6
+set weight_left 0.84
+set macro_halo 2.16
+set pin_keepout 4.32
+set history_mouth 8.64
+set history_channel 25.92
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_keepout 4.32
+
+# Power grid
+# Each strap is width, spacing, pitch and offset in um. The vias from M6 to M7 and from M8 to M9 take wider cut pitches, since the default pitch breaks the kit's via spacing there.
+set rail_width 0.018
+set strap_m5 {0.12 0.072 2.16 1.08}
+set strap_m6 {0.288 0.096 4.32 1.08}
+set strap_m7 {0.544 0.128 10.8 2.16}
+set strap_m8 {1.6 1.0 21.6 4.32}
+set strap_m9 {1.6 1.0 21.6 4.32}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
