@@ -784,19 +784,31 @@ module match_find (
     end
     rv_odd_new = (!union_bound && !rv_above_cur) ? rv_odd ^ union_odd : word_r_record[0];
     rv_word_new = word_r;
-    rv_word_new[16 * rv[2:0] +: 16] = {rv_link_new, word_r_record[4:1], rv_odd_new};
+    for (int i = 0; i < 8; i++) begin
+      if (rv[2:0] == 3'(i)) begin
+        rv_word_new[16 * i +: 16] = {rv_link_new, word_r_record[4:1], rv_odd_new};
+      end
+    end
   end
 
   for (genvar b = 0; b < 2; b++) begin : gen_write_data
     always_comb begin
       if (kind_member) begin
         bank_write_data[b] = v_first ? bank_data[b] : word_v;
-        bank_write_data[b][16 * v_linear[2:0] +: 16] = v_record_new;
+        for (int i = 0; i < 8; i++) begin
+          if (v_linear[2:0] == 3'(i)) begin
+            bank_write_data[b][16 * i +: 16] = v_record_new;
+          end
+        end
       end else if (union_write) begin
         bank_write_data[b] = rv_word_new;
       end else begin
         bank_write_data[b] = bank_data[b];
-        bank_write_data[b][16 * cur_linear[2:0] +: 16] = {cur_link_new, radius, cur_odd_new};
+        for (int i = 0; i < 8; i++) begin
+          if (cur_linear[2:0] == 3'(i)) begin
+            bank_write_data[b][16 * i +: 16] = {cur_link_new, radius, cur_odd_new};
+          end
+        end
       end
     end
   end

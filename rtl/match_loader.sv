@@ -490,11 +490,13 @@ module match_loader (
   );
 
   always_ff @(posedge list_clk) begin
-    if (list_defect && defect_count != 7'd64) begin
-      defect_buffer[11 * defect_count[2:0] +: 11] <= {row, node_word, defect_position};
-    end
-    if (list_edge && edge_count != 6'd32) begin
-      edge_buffer[14 * edge_count[2:0] +: 14] <= edge_entry;
+    for (int i = 0; i < 8; i++) begin
+      if (list_defect && defect_count != 7'd64 && defect_count[2:0] == 3'(i)) begin
+        defect_buffer[11 * i +: 11] <= {row, node_word, defect_position};
+      end
+      if (list_edge && edge_count != 6'd32 && edge_count[2:0] == 3'(i)) begin
+        edge_buffer[14 * i +: 14] <= edge_entry;
+      end
     end
   end
 
