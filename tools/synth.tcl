@@ -22,7 +22,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the design
-read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
+set parameters {}
+if {[info exists ::env(SYNTH_LANES)] && $::env(SYNTH_LANES) ne ""} {
+  lappend parameters -parameter LANES=$::env(SYNTH_LANES)
+}
+read_rtl -top $::env(DESIGN_TOP) {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
 # Build the netlist
