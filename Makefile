@@ -5,8 +5,10 @@ BUILD_DIR ?= build/$(DESIGN_TOP)
 LOG_DIR = $(BUILD_DIR)/logs
 REPORT_DIR = $(BUILD_DIR)/reports
 THREADS ?= 4
+SYNTH_LANES ?=
+export SYNTH_LANES
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-bad equiv early image ci-flow FORCE
+.PHONY: all synth floorplan place check-floorplan check-floorplan-bad equiv early image ci-flow ci model-tests cases cases-check function bench FORCE
 all: place
 
 # Sources
@@ -48,7 +50,7 @@ LAYOUT_KIT = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(DONT_USE_CELL
 # Synthesis
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) constraints/func.sdc
 $(BUILD_DIR)/synth.stamp: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),$(SLOW_LIBS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+	$(call content_stamp,$(SYNTH_INPUTS),$(SLOW_LIBS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) lanes=$(SYNTH_LANES))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)

@@ -72,7 +72,8 @@
       "+test=power_up",
       "+test=config",
       "+test=latency",
-      "+test=directed"
+      "+test=directed",
+      "+test=erasure"
     ]
   },
   "spec": "doc/plan.rst",
@@ -86,8 +87,7 @@
   "flow": {
     "config": "flow/settings/floorplan.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -44,7 +44,7 @@ that covers it. Runs are named as in the testbench's table
      - Data qubits issue only as whole words once both patches are complete;
        beats fill the wait; a half of an invalid patch-round is written back
        unchanged
-     - ``decode_cases`` (patch boundary, split words), ``workload``
+     - ``directed`` (patch boundary, split words), ``workload``
        (``round_update_cycles``), lane assertion that no read and write meet
        in one cycle
    * - R4
@@ -60,7 +60,7 @@ that covers it. Runs are named as in the testbench's table
      - high
      - Clock-gate enables forced on in reset; every register takes the fully
        synchronized reset; the link outputs are registers cleared by it
-     - ``power_up`` (four-state start), ``reset_core`` and ``reset_cfg``
+     - ``power_up`` (four-state start), ``core_reset`` and ``cfg_reset``
    * - R6
      - Round 0 and the first windows read history left from before the reset
      - high
@@ -75,7 +75,7 @@ that covers it. Runs are named as in the testbench's table
      - Issued updates stand, the rest of the patch is discarded, its data
        qubits skip the round, its history word is invalid; the model does the
        same
-     - ``framing`` (missing and early ``ro_last``, wrong tag, extra beat at
+     - ``framing_last`` and ``framing_tag`` (missing and early ``ro_last``, wrong tag, extra beat at
        beats 0, 10 and 19)
    * - R8
      - After the cycle limit, peeling and output still ran past 660; a queued
@@ -91,7 +91,7 @@ that covers it. Runs are named as in the testbench's table
      - medium
      - Three staging words; patch ``p``'s data words issue before patch
        ``p + 2``'s beats are taken
-     - ``decode_cases`` (patch 0 and 1 boundary), staging occupancy assertion
+     - ``directed`` (patch 0 and 1 boundary), staging occupancy assertion
        in every run
    * - R10
      - A core reset alone reopened the link while the host still held the
@@ -99,7 +99,7 @@ that covers it. Runs are named as in the testbench's table
      - medium
      - ``CTRL.run`` is cleared by a core reset and holds ``ro_ready`` low;
        the ingress restarts at a patch 0 beat after ``ro_last``
-     - ``reset_core`` (reset during a history write, a weight write and a
+     - ``core_reset`` (reset during a history write, a weight write and a
        correction burst, then a register access in the first cycle after)
    * - R11
      - The SRAMs draw about 1.1 W/mm2 before any logic, near the static
@@ -120,7 +120,7 @@ that covers it. Runs are named as in the testbench's table
        eight-record word undoes a union made since
      - medium
      - Every node write merges into the latest copy of its word
-     - ``decode_cases`` (two unions into one word on consecutive steps)
+     - ``directed`` (two unions into one word on consecutive steps)
    * - D1
      - A measurement error in a window's last committed round is paired
        inside that window, but the next window, loaded from the raw history,
@@ -129,7 +129,7 @@ that covers it. Runs are named as in the testbench's table
      - Carry bits for each patch, toggled by committed time edges that cross
        into the next window, are added to the next window's first-row
        defects
-     - ``decode_cases`` (carry across the window boundary), ``workload``
+     - ``directed`` (carry across the window boundary), ``workload``
    * - D2
      - Beats spaced evenly over the round put the second ancilla of a pair
        four cycles after the first, and the word was written at cycle 10
@@ -145,14 +145,14 @@ that covers it. Runs are named as in the testbench's table
      - A wrong tag closes every patch from the expected one through the
        tagged one as invalid, discards up to ``ro_last``, and expects the
        patch after the tagged one
-     - ``framing``
+     - ``framing_tag``
    * - D4
      - After an invalid round, checks that still read 1 become false defects
        in the next round
      - high
      - An invalid round's history word holds the previous syndrome, so flip
        counts and defects compare with the last valid syndrome
-     - ``framing``, ``decode_cases``
+     - ``framing_last``, ``framing_tag``, ``directed``
    * - D5
      - The asynchronously asserted reset dropped ``ro_ready`` and
        ``corr_valid`` between clock edges, inside a running neighbour's
@@ -160,5 +160,34 @@ that covers it. Runs are named as in the testbench's table
      - medium
      - ``ro_ready``, ``corr_valid`` and ``cfg_ack`` are registers cleared by
        the synchronized reset of their domain and change only on its edges
-     - ``reset_core``, ``reset_cfg``; the sign-off structure and timing
+     - ``core_reset``, ``cfg_reset``; the sign-off structure and timing
        checks see them as register outputs
+   * - D6
+     - At the sustained workload's error rates (with 0.1% leakage) a window
+       needs about 650 steps on average and up to 1,300, so that about half
+       of the windows reach the default step limit of 600 and are emitted
+       with the overrun mark; without leakage the mean is about 320
+     - high
+     - Open. The window service stays within 660 cycles, as the limit
+       intends, but an overrun window's corrections are incomplete. The
+       engine needs fewer steps per window (growth that visits only the
+       boundary of odd clusters, or several node reads a cycle), which
+       changes the architecture and needs its own review
+     - ``workload`` (``OVERRUN_COUNT`` is compared with the model, 27 of 48
+       windows)
+   * - D7
+     - After 65,536 rounds the 16-bit round number wraps; windows close only
+       when ``R >= 8``, so one window per patch is skipped at the wrap, and
+       rows of the next window are taken as before round 0
+     - medium
+     - Open. A per-patch flag for the first window, in place of the round
+       number, settles it in the specification, the model and the RTL
+     - None yet; the testbench never reaches the wrap
+   * - D8
+     - The window queue holds 16 windows. With ``corr_ready`` low for more
+       than about ten rounds, dropped windows fill it, and later windows are
+       lost without a mark or a count
+     - medium
+     - Open. Dropped windows need no queue entry of their own beyond a count
+       per patch, or a full queue must count what it refuses
+     - ``backpressure`` holds ``corr_ready`` low for eight rounds only

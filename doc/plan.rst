@@ -540,3 +540,84 @@ Signal                            Meaning
 ``window_cycles_valid``,          per window, from ``match_engine``
 ``window_wait_valid``, ``[15:0]``
 ================================  ==========================================
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 3:2, wider than tall, sized for 56%
+starting utilization: standard-cell area after synthesis and the scan swap,
+plus the SRAM area, over the core. The first full synthesis at four lanes gave
+10,858 um2 of cells after the scan swap, and the eight SRAMs take 9,113 um2
+(five 256x64 at 702 um2, two 256x128 at 1,404 um2 and one 256x256 at
+2,793 um2), so the core needs 19,971 / 0.56 = 35,662 um2. At 3:2 that is
+231.3 x 154.2 um. The flow rounds the height to whole 2.16 um steps (the least
+common multiple of the 0.27 um row height and the 0.144 um M4 pitch) and keeps
+the area, which gives a core of 232.63 x 153.36 um
+in a die 2.16 um larger on each side. The outline is fixed when the RTL is
+frozen; until then every run sizes it from its own netlist.
+
+Data flow west to east. The readout pins are on the west edge, the posterior
+banks in the west half beside the lanes, the history bank at the centre of the
+south edge with the staging and loader logic at its pins, the node banks in
+the north-east with the find loop between them, the weight bank in the
+south-east beside the growth logic, and the correction pins on the east edge.
+
+============  ===================================  ==========================
+Macro         Place                                Orientation
+============  ===================================  ==========================
+L0, L2        flush with the south edge, west half  MY, pins east
+L1, L3        flush with the north edge, west half  MY, pins east
+H             flush with the south edge, centre     MY, pins east
+N0, N1        flush with the north edge, east       N0 MY and N1 R0, pins
+              half, 21.6 um apart                   facing each other
+W             flush with the south edge, east half  R0, pins west
+============  ===================================  ==========================
+
+Every macro keeps a 2.16 um halo and a 4.32 um soft keep-out along its pin
+edge, and the mouths of the channels of 25.92 um or less beside the history
+bank carry soft blockages 8.64 um deep, because the paths at the 256x256 have
+the least room. Macros sit flush with the core edges, since short rows beside
+a macro get no tap. Taps stand at most 25 um apart along each row (the kit
+needs 30 um).
+
+Pins: ``ro_*`` on the west edge, ``corr_*`` on the east, ``cfg_*``,
+``clk_cfg`` and ``rst_cfg_n`` on the north, ``clk_core`` and ``rst_core_n`` at
+the centre of the south edge, and the scan and test pins in the south spans on
+either side of the history bank. Horizontal-edge pins are on M5 and the others
+on M4.
+
+Clocking and scan
+-----------------
+
+``clk_core`` gets one balanced tree from the centre of the south edge, with
+the SRAM clock pins on the register tree; ``clk_cfg`` has its own small tree
+in the north. Port budgets count from the mean clock arrival at the registers,
+so the constraints are sourced again once the trees are built. Crossings
+between the clocks pass through ``sync_bit`` synchronizers (three stages into
+``clk_core``, two into ``clk_cfg``) or are held data qualified by one, and are
+bounded by a maximum delay of one core period with no hold check.
+
+The find loop sets the core clock. Read data leave a node bank about 240 ps
+after the clock (derated), and the bank's address pins need 55 ps of setup, so
+the parent compare and the three-way address select get 675 ps with 30 ps of
+uncertainty, and the loop logic is budgeted at 500 ps. The address pins need
+50 ps of hold, so hold delay goes on the register inputs ahead of the select.
+
+Flops are swapped for scan flops after the floorplan and stitched by location
+after a first global placement into sixteen chains: fifteen on ``clk_core``
+of 1,050 or 1,051 flops and one on ``clk_cfg`` of 90. The synchronizers'
+stages ahead of the last stay out of the chains, and ``scan_en`` has its own
+buffer tree.
+
+Power grid and layers
+---------------------
+
+Signals use M2 to M7 and the clocks M4 to M7. M1 and M2 carry the rails, M5
+and M6 carry straps that also reach the SRAMs' M4 power pins, M7 carries
+0.544 um straps every 10.8 um, and M8 and M9 carry a mesh of 1.6 um straps
+every 21.6 um whose M9 straps are the block's power pins. The vias from M6 to
+M7 and from M8 to M9 use wider cut pitches (0.078 and 0.114 um), because the
+default pitch breaks the kit's via spacing there. The SRAMs draw about
+0.8 W/mm2 over the core before any logic (29 mW over 0.0357 mm2), and the grid
+is sized for about 1.5 W/mm2 with the logic, and the static drop is analysed with feed points on
+M9 at a 50 um bump pitch for each rail.

@@ -31,3 +31,7 @@ The records:
 - ``02_stage_checks.rst``: the faults that stop the flow, each seen once.
 - ``03_placement_paths.rst``: runs 4 to 7, the paths that the RTL leaves at
   placement, the equivalence proof and the early sign-off.
+- ``04_lane_count.rst``: the cell counts at four, five and six lanes, which
+  set ``LANES`` to 4.
+- ``05_function_checks.rst``: the sign-off function checks on the RTL, the
+  fault that stopped the mutant check, and the surviving mutants.

@@ -48,12 +48,20 @@ name = "rst_*"
 modes = ["func"]
 input_ns = [0.0, 0.0]
 
-# Shift mode times every port from the tester as scan_in and scan_out.
+# Shift mode times every port from the tester as scan_in and scan_out, with the loads of the functional mode.
+[[timing.port]]
+name = "corr_*"
+modes = ["shift"]
+input_pct = [50, 50]
+output_pct = [0, 50]
+load_ff = 10.0
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_pct = [50, 50]
 output_pct = [0, 50]
+load_ff = 4.0
 
 [[timing.port]]
 name = "*"

@@ -1,0 +1,53 @@
+Function checks
+===============
+
+The sign-off command's function checks ran on the RTL with
+``make function`` (lock, design, bench, coverage, mutants).
+
+First run
+---------
+
+Lock, design, bench and coverage passed. Every bench run passed in about
+48 s of simulation in all, and the workload run printed::
+
+    FIGURE round_update_cycles 483
+    FIGURE window_cycles 583
+    FIGURE window_wait_cycles 607
+    FIGURE ancilla_latency_cycles 7
+
+The mutant check stopped before drawing, because with no mutant on the
+workload run failed on the RTL as Yosys reads it::
+
+    BENCH FAIL: window 0 beat 2: expected 0x...00010000, got 0x...00000040
+
+Running both readings of the RTL side by side under one testbench showed the
+first difference at the loader's write of node word 160, the first word of the
+defect list: the Yosys reading kept only the first of its eight entries. The
+loader wrote each entry at a variable offset (``defect_buffer[11 * count +:
+11]``), which reaches the simulator as a shift past the end of the source
+vector, and that reads zero. A small module with the same write gave the same
+result for strides of 4, 5, 11, 14 and 16. The loader's two list writes and
+the three record writes of the find unit now loop over the eight constant
+positions, which is the same logic; afterwards the two readings agreed on every
+run.
+
+Second run
+----------
+
+===============  ==========================================================
+Check            Result
+===============  ==========================================================
+lock, design     pass
+bench            pass, 15 of 15 items
+coverage         pass (lines and branches over 90%)
+mutants          fail: 21 of 30 caught over all modules (at least 26 needed),
+                 control logic passed
+===============  ==========================================================
+
+The survivors over all modules were the ancilla flag term of the staging word
+(stuck at 0 and at 1), a bit of the erased-data-qubit table, the test-mode
+reset bypass, the scheduler's slot select for finished data words, the
+ingress's restart with a beat waiting, the member table's valid bits on a
+block write, the loader's lost-window detection and one reset value of a
+timestamp. No run had a flagged ancilla whose erasure changed a window, or
+held ``test_mode`` high; these are being answered with new directed cases.
