@@ -50,4 +50,34 @@ reset bypass, the scheduler's slot select for finished data words, the
 ingress's restart with a beat waiting, the member table's valid bits on a
 block write, the loader's lost-window detection and one reset value of a
 timestamp. No run had a flagged ancilla whose erasure changed a window, or
-held ``test_mode`` high; these are being answered with new directed cases.
+held ``test_mode`` high.
+
+Third run
+---------
+
+A twelfth run, ``erasure``, puts leaked ancilla readings into four patches so
+that one window of each passes the 32-edge limit and a later one stays just
+under it, flags data qubit 6 under a heavy weight so that its erasure decides
+the flips, and ends with a stop and restart while a beat waits at the port.
+The ``core_reset`` run now starts with both resets pulsed while ``test_mode``
+is high. The bench then took 18.3 s of simulation for its twelve runs.
+
+=========================  ===================  =========
+Draw                       Caught               Bar
+=========================  ===================  =========
+30 over all modules        26 (86.7%)           26
+20 in control logic        15 (75%)             14
+=========================  ===================  =========
+
+Four survivors remain in the first draw. The reset value of the queue's
+closing timestamp (12) cannot be seen at the ports, because the register is
+loaded on every cycle after reset and read only once a window has closed. The
+member table's valid bit of entry 4 on a block write (26) shows only when a
+later window looks up a stale entry 4, and the scheduler's slot select for
+finished data words (6) and the loader's lost-window detection (28) were not
+reached by the restart or backpressure phases. Five control survivors remain
+(the queue's occupancy and the bank's overrun mark at reset, two walks of
+entries 72 and 98 of the member table, and an ancilla pair flag of a lane).
+The bench's check that the link outputs fall one edge after a test-mode reset
+passes with the reset removed too, because the link is idle then; only the
+register access that never gets its acknowledge catches that mutant.

@@ -36,6 +36,7 @@ module halley_dec_tb;
   localparam logic [7:0] OP_NOTE             = 8'h1B;
   localparam logic [7:0] OP_NOTE_END         = 8'h1C;
   localparam logic [7:0] OP_WATCHDOG         = 8'h1D;
+  localparam logic [7:0] OP_TEST_MODE_RESET  = 8'h1E;
 
   // Register addresses
   localparam logic [15:0] ADDR_CTRL         = 16'h0001;
@@ -448,6 +449,41 @@ module halley_dec_tb;
     report($sformatf("[%0d] core reset released, traffic resumes at beat %0d", core_cycle, next_beat));
   endtask
 
+  // Pulse both resets with test_mode high, where they bypass the synchronizers
+  task automatic test_mode_reset(input int low_cycles);
+    core_tick();
+    test_mode = 1'b1;
+    report($sformatf("[%0d] test_mode raised", core_cycle));
+    core_tick();
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    core_reset_edges = 0;
+    cfg_reset_edges = 0;
+    in_core_reset = 1'b1;
+    in_cfg_reset = 1'b1;
+    run_since_reset = 1'b0;
+
+    // The core outputs must be low after the first edge
+    core_tick();
+    if (ro_ready !== 1'b0 || corr_valid !== 1'b0)
+      fail("ro_ready or corr_valid is not low one edge after a core reset in test mode");
+    repeat (low_cycles) core_tick();
+    cfg_tick();
+    if (cfg_ack !== 1'b0) fail("cfg_ack is not low one edge after a register-port reset in test mode");
+
+    // Release both resets and let the initialization run in test mode
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    in_core_reset = 1'b0;
+    in_cfg_reset = 1'b0;
+    switch_segment();
+    report($sformatf("[%0d] resets released in test mode", core_cycle));
+    wait_init();
+    core_tick();
+    test_mode = 1'b0;
+    report($sformatf("[%0d] test_mode lowered", core_cycle));
+  endtask
+
   // Assert a core reset while a register access waits for its acknowledge
   task automatic core_reset_in_access(input int low_cycles, input int next_beat, input logic [31:0] access,
                                       input logic [31:0] data);
@@ -829,6 +865,7 @@ module halley_dec_tb;
         OP_NOTE: add_note(command[119:0], 1'b0);
         OP_NOTE_END: add_note(command[119:0], 1'b1);
         OP_WATCHDOG: watchdog_cycles = longint'(b);
+        OP_TEST_MODE_RESET: test_mode_reset(int'(a));
         default: fail($sformatf("unknown opcode 0x%02h at program line %0d", opcode, pc));
       endcase
     end

@@ -12,6 +12,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model import HalleyModel, Workload, decode_window  # noqa: E402
+from model.engine import ANCILLA_FLAG_SHIFT, DATA_FLAG_SHIFT, ERASURE_LIMIT  # noqa: E402
 from model.halley_model import (  # noqa: E402
     ANCILLA_LATENCY_MAX,
     CTRL,
@@ -76,6 +77,7 @@ OP_PORT_STATS = 0x1A
 OP_NOTE = 0x1B
 OP_NOTE_END = 0x1C
 OP_WATCHDOG = 0x1D
+OP_TEST_MODE_RESET = 0x1E
 
 # Correction link modes
 READY_LOW = 0
@@ -225,6 +227,12 @@ class Case:
         self.cycles += RESET_CYCLES + 400
         if access is not None:
             self.model.write(*access)
+
+    def test_mode_reset(self):
+        self.open_segment()
+        self.emit(OP_TEST_MODE_RESET, a=RESET_CYCLES)
+        self.model.reset_core()
+        self.cycles += RESET_CYCLES + 400
 
     def cfg_reset(self, address, data=None, delay=4):
         write = data is not None
@@ -388,6 +396,13 @@ def case_core_reset():
     case = Case("core_reset")
     workload = Workload(seed=21, **SPARSE)
     case.power_up()
+
+    # Reset in test mode, then a few rounds with test_mode low again
+    case.note("resets pulsed with test_mode high")
+    case.configure()
+    sparse_rounds(case, workload, 2)
+    case.test_mode_reset()
+    case.read(STATUS)
     case.configure()
     case.pace(600)
 
@@ -928,6 +943,101 @@ def case_directed():
     return case
 
 
+def leak_ancilla(beats, check, llr=-100):
+    """Give one ancilla of a patch's 20 beats a leaked reading, keeping its syndrome bit."""
+    k, m = divmod(check, 4)
+    patch, data, last = beats[k]
+    data = data & ~(0xFF << (16 * m + 8)) | (llr & 0xFF) << (16 * m + 8)
+    beats[k] = (patch, data, last)
+
+
+def window_edges(record):
+    """Number of zero-weight edges that a window's loader lists, before the limit."""
+    data_mask = (1 << 81) - 1
+    check_mask = (1 << CHECKS) - 1
+    count = 0
+    for row, word in enumerate(record.words[1:]):
+        count += 2 * bin(word >> DATA_FLAG_SHIFT & data_mask).count("1")
+        ancillas = bin(word >> ANCILLA_FLAG_SHIFT & check_mask).count("1")
+        count += ancillas * (2 if row > 0 else 1)
+    return count
+
+
+def case_erasure():
+    case = Case("erasure")
+    workload = Workload(seed=111, data_error=0.0005, measurement_error=0.0005, leakage=0.0, leak_return=0.0)
+    case.power_up()
+
+    # Make the Z edge of data qubit 6 in patch 5 expensive, so that only its erasure makes it cheap
+    word = 16 * 5
+    case.configure([(weight_address(word, 0), 0x22222222), (weight_address(word, 1), 0x22F22222)])
+    case.pace(600)
+
+    # Leaked ancillas and toggling data qubits by patch: (first round, last round, checks or qubits)
+    ancilla_plan = {}
+    data_plan = {5: [(10, 13, (6, 24))]}
+    for patch in (0, 3, 6, 9):
+        offset = WINDOW_OFFSET[patch]
+        ancilla_plan[patch] = [(offset + 3, offset + 8, (22, 30, 52)), (offset + 18, offset + 21, (17, 64, 70))]
+        data_plan[patch] = [(offset + 18, offset + 20, (10,))]
+    # Each ancilla plan puts one window over the 32-edge limit and a later one just under it
+    case.note("leaked ancillas and data qubits around the edge limit")
+    for round_number in range(31):
+        beats = []
+        for patch in range(12):
+            for first, last, qubits in data_plan.get(patch, []):
+                if first <= round_number <= last:
+                    for q in qubits:
+                        workload.x_errors[patch] ^= 1 << q
+                        workload.z_errors[patch] ^= 1 << q
+            own = workload.patch_beats(patch)
+            for first, last, checks in ancilla_plan.get(patch, []):
+                if first <= round_number <= last:
+                    for check in checks:
+                        leak_ancilla(own, check)
+            beats += own
+        case.offer(beats)
+        case.send()
+    case.drain()
+    case.check_counters()
+
+    # Confirm that the flags decide the overrun marks and the corrections
+    for patch in ancilla_plan:
+        over = case.record(patch, WINDOW_OFFSET[patch] + 8)
+        under = case.record(patch, WINDOW_OFFSET[patch] + 24)
+        if not (window_edges(over) > ERASURE_LIMIT and over.overrun):
+            raise RuntimeError(f"erasure: the window of patch {patch} at round {over.round} is not over the edge limit")
+        if not (ERASURE_LIMIT - 4 <= window_edges(under) <= ERASURE_LIMIT and not under.overrun):
+            raise RuntimeError(f"erasure: the window of patch {patch} at round {under.round} is not just under the edge limit")
+    for record in case.records(5):
+        flagged = any(word >> (DATA_FLAG_SHIFT + 6) & 1 for word in record.words[1:])
+        if flagged and (record.beats[1][0] or record.beats[2][0]):
+            break
+    else:
+        raise RuntimeError("erasure: no window of patch 5 with data qubit 6 flagged commits flips")
+
+    # Stop after patch 4 and set run again while the next beat waits at the port
+    case.note("run cleared in patch 4, set again with a beat waiting")
+    beats = workload.round()
+    stop = 5 * BEATS_PER_PATCH
+    case.offer(beats[:stop - 10])
+    case.send()
+    case.write(CTRL, 0)
+    case.offer(beats[stop - 10:stop], round_start=False)
+    case.send()
+    case.expect_no_take(100)
+    case.model.write(CTRL, 1)
+    case.offer(beats[stop:], round_start=False)
+    case.send_async()
+    case.wait_cycles(20)
+    case.write(CTRL, 1, model=False)
+    case.emit(OP_WAIT_SENT)
+    sparse_rounds(case, workload, 9)
+    case.drain()
+    case.check_counters()
+    return case
+
+
 def committing_round(patch, round_number):
     """Closing round of the window of a patch that commits the given round."""
     for closing in range(round_number + 8, round_number + 16):
@@ -948,6 +1058,7 @@ BUILDERS = {
     "config": case_config,
     "latency": case_latency,
     "directed": case_directed,
+    "erasure": case_erasure,
 }
 
 
@@ -1010,6 +1121,9 @@ def replay(folder):
             pointer = b
             if opcode == OP_CORE_RESET_IN_ACCESS and c >> 16 & 1:
                 model.write(c & 0xFFFF, d)
+        elif opcode == OP_TEST_MODE_RESET:
+            feed(pointer + queued)
+            model.reset_core()
         elif opcode == OP_CFG_RESET_IN_ACCESS:
             model.reset_cfg()
             if c >> 16 & 1:
