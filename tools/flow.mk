@@ -16,7 +16,7 @@ define pnr_stage
 	@echo "== $(1): $(PNR_RUN) $(2)"
 	@STAGE_INPUT=$(3) STAGE_OUTPUT=$(4) $(PNR_RUN) $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
 	@if grep -E '$(PNR_LOG_FAULTS)' $(LOG_DIR)/$(1).log; then echo "$(1): a constraint or query matched nothing"; rm -f $(4); exit 1; fi
-	@grep -E '^(check|floorplan|scan|place|timing):' $(LOG_DIR)/$(1).log || true
+	@grep -E '^(check|floorplan|scan|place|timing|clock|cts|route|antenna|final):' $(LOG_DIR)/$(1).log || true
 endef
 
 # Equivalence of the placed netlist with the RTL
@@ -50,3 +50,7 @@ equiv: $(BUILD_DIR)/3_place.def
 	@cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; \
 	  cp equiv.log $(abspath $(LOG_DIR))/equiv.log; tail -5 equiv.log; \
 	  if [ $$status -ne 0 ]; then echo "equiv: no proof (exit $$status)"; exit 1; fi
+
+# Four-state simulation of the top testbench
+# Registers and memories start unknown, which is the simulator's default.
+FOUR_STATE_SIM = poppy sim --top halley_dec_tb --timescale 1ns/1ps --threads $(THREADS) --seed 1
