@@ -180,14 +180,28 @@ that covers it. Runs are named as in the testbench's table
        when ``R >= 8``, so one window per patch is skipped at the wrap, and
        rows of the next window are taken as before round 0
      - medium
-     - Open. A per-patch flag for the first window, in place of the round
-       number, settles it in the specification, the model and the RTL
-     - None yet; the testbench never reaches the wrap
+     - A window closes when ``R mod 8 = offset(p)`` once the patch has
+       closed eight rounds since the core reset, a sticky flag for each
+       patch. The sequence number is a 16-bit count of each patch's windows
+       that wraps, and only the first window after a reset has rows before
+       round 0 (``r < 7 - offset(p)``). The specification, the model and
+       the window queue follow this rule
+     - Model test ``test_windows_cross_the_round_wrap``, which starts the
+       round numbers at 65,520 and 65,528 and expects the windows of a run
+       from round 0; ``power_up`` (first windows of patches 0 to 4 a round
+       ahead of the rest) and every other run check the first windows. The
+       testbench never reaches the wrap
    * - D8
      - The window queue holds 16 windows. With ``corr_ready`` low for more
        than about ten rounds, dropped windows fill it, and later windows are
        lost without a mark or a count
      - medium
-     - Open. Dropped windows need no queue entry of their own beyond a count
-       per patch, or a full queue must count what it refuses
-     - ``backpressure`` holds ``corr_ready`` low for eight rounds only
+     - A window that closes while the queue is full is lost. It counts in
+       ``DROP_COUNT``, sets ``STATUS.dropped`` and uses up its sequence
+       number, so the frame tracker sees a gap. The patch's carry bits are
+       clear when its next window loads, because the patch's previous
+       window is then always queued and dropped, or lost as well, which an
+       assertion in the queue checks
+     - ``backpressure`` (a second phase holds ``corr_ready`` low for 16
+       rounds and needs at least one lost window; 6 are lost), model test
+       ``test_lost_window_uses_up_its_sequence_number``

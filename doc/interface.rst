@@ -66,10 +66,7 @@ Correction link
 
 Each window leaves as three beats with ``corr_last`` on the third. The block
 holds a beat while ``corr_ready`` is low, and the next window waits behind it.
-Holding ``corr_ready`` low stalls the matching engine; if it stays low long
-enough that a queued window's history would be overwritten, that window is
-dropped and later emitted with the dropped mark and no flips. Windows always
-leave in the order in which they closed, and every closed window leaves, once.
+Windows leave in the order in which they closed, each at most once.
 
 =====  ======================================================================
 Beat   Fields
@@ -81,8 +78,20 @@ Beat   Fields
 =====  ======================================================================
 
 Bits not listed are zero. The window sequence number counts the patch's
-windows from 0 after a core reset. A flip bit set means that the frame tracker
-applies that Pauli to that data qubit.
+windows from 0 after a core reset, lost ones included, and wraps from 65,535
+to 0. The first committed round also wraps, with the round number. A flip bit
+set means that the frame tracker applies that Pauli to that data qubit.
+
+Holding ``corr_ready`` low stalls the matching engine, and closed windows wait
+in a queue of 16. If ``corr_ready`` stays low long enough that a queued
+window's history would be overwritten (five rounds of its patch), that window
+is dropped and later emitted with the dropped mark and no flips. If it stays
+low for about eleven rounds, the queue fills, and a window that closes then is
+lost: it never leaves the block. A dropped and a lost window both count in
+``DROP_COUNT``, set ``STATUS.dropped`` and clear the patch's carry bits, and
+both use up a sequence number. You find a lost window as a gap in its patch's
+sequence numbers, and ``DROP_COUNT`` equals the windows that arrived marked
+dropped plus the gaps.
 
 Register port
 -------------
@@ -143,7 +152,8 @@ Address        Name                   Access  Reset       Fields
 (0, 64), (64, 0), (192, 0) and (320, 0).
 
 ``WINDOW_COUNT`` counts every emitted window, dropped and overrun ones
-included. ``UPDATE_SIGNATURE`` is the sum, modulo 2^32, of every filter
+included, and not the lost ones. ``DROP_COUNT`` counts both dropped and lost
+windows. ``UPDATE_SIGNATURE`` is the sum, modulo 2^32, of every filter
 update's ``{flag, L1', L0'}`` since the core reset. The four maxima are
 performance monitors; they depend on timing, and the model does not predict
 them.
@@ -217,10 +227,14 @@ Register access in the first cycle after  Taken; the core side carries it out
 either reset ends                         after its initialization
 ``corr_ready`` low for many rounds        Windows queue, and those whose
                                           history would be overwritten are
-                                          dropped and emitted marked; the
-                                          queue holds 16 windows, so after
-                                          about ten rounds of backpressure
-                                          further windows are lost unmarked
+                                          dropped and emitted marked; once
+                                          the 16 entries are taken (about
+                                          eleven rounds), a closing window
+                                          is lost, counted in
+                                          ``DROP_COUNT`` and seen as a gap
+                                          in its patch's sequence numbers
+Window lost while a dropped window is     Both count, and ``DROP_COUNT``
+emitted in the same cycle                 rises by two
 ========================================  =====================================
 
 Test and scan

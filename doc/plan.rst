@@ -219,8 +219,10 @@ round 0 compares with an all-zero syndrome.
 Windows
 -------
 
-Patch ``p`` closes a window when its round ``R`` closes, ``R >= 8`` and
-``R mod 8 = offset(p)``:
+Patch ``p`` closes a window when its round ``R`` closes with
+``R mod 8 = offset(p)``, provided that the patch has already closed eight
+rounds since the core reset. A sticky flag for each patch records that, so the
+rule does not depend on the round number, which wraps from 65,535 to 0:
 
 ======  ========
 Offset  Patches
@@ -240,9 +242,14 @@ windows alternate with rounds closing one, and the two windows of a round are
 six patches apart.
 
 The window covers rounds ``s = R - 15`` to ``R`` and commits ``s`` to
-``s + 7``. Window rows ``r = 0..15`` are rounds ``s + r``. The first window of
-a patch (sequence number 0) closes at ``R = offset(p) + 8``; its rows before
-round 0 hold no defects and commit no data flips.
+``s + 7``, all modulo 2^16. Window rows ``r = 0..15`` are rounds ``s + r``.
+Each patch numbers its windows with a 16-bit sequence number that starts at 0
+after a core reset, rises by one for every window that closes, lost ones
+included, and wraps. The first window of a patch after a core reset (sequence
+number 0) closes at ``R = offset(p) + 8``, and only this window has rows
+before round 0: rows ``r < 7 - offset(p)``. They hold no defects and commit no
+data flips. Every later window, including those after the round number wraps,
+commits all eight of its rows.
 
 Closed windows wait in a queue of 16 in closing order. The loader reads slots
 ``R - 16`` to ``R`` into a free node bank, and the engine then takes the bank.
@@ -250,6 +257,18 @@ A queued window whose loading has not started when its patch closes round
 ``R + 5`` (which overwrites slot ``R - 16``) is dropped: it is counted in
 ``DROP_COUNT``, sets ``STATUS.dropped``, clears the patch's carry bits, and is
 emitted in its turn as a window with the dropped mark and no flips.
+
+Dropped windows keep their queue entries until they are emitted, so with
+``corr_ready`` held low for about eleven rounds the queue fills. A window that
+closes while all 16 entries are taken is lost. It is counted in
+``DROP_COUNT``, sets ``STATUS.dropped`` and clears its patch's carry bits like
+a dropped window, and it uses up its sequence number, but it is never emitted
+and does not count in ``WINDOW_COUNT``. The frame tracker sees the loss as a
+gap in the patch's sequence numbers. The patch's previous window is then
+always still queued and dropped, or lost as well, because in the eight rounds
+between two windows of a patch the other eleven patches close only 11
+windows, fewer than the 16 entries. The patch's carry bits are therefore
+already clear when its next window loads.
 
 Decoding graph
 --------------
@@ -398,15 +417,15 @@ Correction beats
 ==========  ===================================================================
 Beat        Content
 ==========  ===================================================================
-0           [3:0] patch, [23:8] window sequence number (per patch, from 0 after
-            reset), [39:24] first committed round ``s`` (16 bits), [40] overrun,
+0           [3:0] patch, [23:8] window sequence number (see Windows),
+            [39:24] first committed round ``s`` (16 bits), [40] overrun,
             [41] dropped; other bits zero
 1           [80:0] X flips of data qubits 0 to 80; other bits zero
 2           [80:0] Z flips; ``corr_last`` set
 ==========  ===================================================================
 
-Windows leave in closing order. An overrun window also sets ``STATUS.overrun``
-and counts in ``OVERRUN_COUNT``.
+Windows leave in closing order, lost windows apart. An overrun window also
+sets ``STATUS.overrun`` and counts in ``OVERRUN_COUNT``.
 
 Throughput and latency
 ----------------------
@@ -533,6 +552,10 @@ Signal                            Meaning
 ``window_emitted``,               pulses from ``match_engine``, one per
 ``window_overrun``,               window (an overrun or dropped window also
 ``window_dropped``                pulses ``window_emitted``)
+``window_lost``                   pulse from ``match_engine`` for a window
+                                  lost at a full queue; with
+                                  ``window_dropped`` in the same cycle,
+                                  ``DROP_COUNT`` rises by two
 ``update_valid[LANES-1:0]``,      each lane's finished update and its
 ``update_result[LANES][24:0]``    ``{flag, L1', L0'}``
 ``round_span_valid``, ``[15:0]``  per round, from ``update_scheduler``

@@ -96,8 +96,8 @@ def load_window(history_words, carry):
 
 
 class MatchingEngine:
-    def __init__(self, start, weights, step_limit, peel_reserve, trace=None):
-        self.start = start
+    def __init__(self, early_rows, weights, step_limit, peel_reserve, trace=None):
+        self.early_rows = early_rows
         self.weights = weights
         self.step_limit = step_limit
         self.peel_reserve = peel_reserve
@@ -284,7 +284,7 @@ class MatchingEngine:
 
         # Flip a data qubit in a committed row
         if code < TIME_BACK:
-            if row < COMMIT_ROWS and self.start + row >= 0:
+            if self.early_rows <= row < COMMIT_ROWS:
                 q = CHECK_QUBITS[check][code]
                 if is_x_check(check):
                     self.z_flips ^= 1 << q
@@ -315,15 +315,16 @@ class MatchingEngine:
             self.step("beat", beat)
 
 
-def decode_window(patch, seq, R, history_words, weights, carry, step_limit, peel_reserve, trace=None):
+def decode_window(patch, seq, R, history_words, weights, carry, step_limit, peel_reserve, trace=None, early_rows=0):
     """Decode one window from the 17 history words of rounds R-16 to R.
 
-    Returns the three correction beats, the next carry bits, the step count W,
-    the overrun mark and the member count. A list given as trace receives one
-    event per step.
+    Rows below early_rows lie before the patch's first round and commit no
+    flips. Returns the three correction beats, the next carry bits, the step
+    count W, the overrun mark and the member count. A list given as trace
+    receives one event per step.
     """
     start = window_start(R)
-    engine = MatchingEngine(start, weights, step_limit, peel_reserve, trace)
+    engine = MatchingEngine(early_rows, weights, step_limit, peel_reserve, trace)
 
     # Load the window
     defects, edges, load_overrun = load_window(history_words, carry)

@@ -75,6 +75,8 @@ ANCILLAS_PER_BEAT = 4
 HISTORY_SLOTS = 21
 WINDOW_WORDS = 17
 ROUND_MASK = 0xFFFF
+SEQUENCE_MASK = 0xFFFF
+WINDOW_ROUNDS = 8
 
 # Round offset at which each patch closes its windows
 WINDOW_OFFSET = (0, 2, 4, 6, 1, 3, 0, 2, 4, 6, 5, 7)
@@ -90,16 +92,18 @@ DISCARD = "discard"
 
 
 class WindowRecord:
-    def __init__(self, patch, seq, round_number, words, weights, step_limit, peel_reserve):
+    def __init__(self, patch, seq, round_number, early_rows, words, weights, step_limit, peel_reserve):
         self.patch = patch
         self.seq = seq
         self.round = round_number
+        self.early_rows = early_rows
         self.words = words
         self.weights = weights
         self.step_limit = step_limit
         self.peel_reserve = peel_reserve
         self.carry_in = 0
         self.dropped = False
+        self.lost = False
         self.result = None
         self.position = None
 
@@ -109,6 +113,8 @@ class WindowRecord:
 
     @property
     def beats(self):
+        if self.lost:
+            return None
         if self.dropped:
             return dropped_window(self.patch, self.seq, self.round)
         return self.result.beats
@@ -158,6 +164,8 @@ class HalleyModel:
         self.round = [0] * PATCHES
         self.slot = [0] * PATCHES
         self.seq = [0] * PATCHES
+        self.rounds_closed = [0] * PATCHES
+        self.first_window = [True] * PATCHES
         self.carry = [0] * PATCHES
         self.last_syndrome = [0] * PATCHES
         self.epoch_records = []
@@ -371,17 +379,25 @@ class HalleyModel:
         self.round[patch] = (round_number + 1) & ROUND_MASK
         self.slot[patch] = (slot + 1) % HISTORY_SLOTS
 
-        if round_number >= 8 and round_number % 8 == WINDOW_OFFSET[patch]:
+        # Close a window once the patch has eight rounds behind this one, whatever the round number
+        ready = self.rounds_closed[patch] >= WINDOW_ROUNDS
+        self.rounds_closed[patch] = min(self.rounds_closed[patch] + 1, WINDOW_ROUNDS)
+        if ready and round_number % WINDOW_ROUNDS == WINDOW_OFFSET[patch]:
             self.close_window(patch, round_number, slot)
 
     def close_window(self, patch, round_number, slot):
         base = HISTORY_SLOTS * patch
         words = [self.history[base + (slot - 16 + j) % HISTORY_SLOTS] for j in range(WINDOW_WORDS)]
         weights = tuple(self.weights[WEIGHT_WORDS * patch:WEIGHT_WORDS * (patch + 1)])
+
+        # Give only the patch's first window rows before its first round
+        early_rows = WINDOW_ROUNDS - 1 - WINDOW_OFFSET[patch] if self.first_window[patch] else 0
+        self.first_window[patch] = False
+
         record = WindowRecord(
-            patch, self.seq[patch], round_number, words, weights, self.step_limit, self.peel_reserve
+            patch, self.seq[patch], round_number, early_rows, words, weights, self.step_limit, self.peel_reserve
         )
-        self.seq[patch] = (self.seq[patch] + 1) & 0xFFFF
+        self.seq[patch] = (self.seq[patch] + 1) & SEQUENCE_MASK
 
         record.position = len(self.windows)
         self.windows.append(None)
@@ -407,6 +423,7 @@ class HalleyModel:
                 record.carry_in,
                 record.step_limit,
                 record.peel_reserve,
+                early_rows=record.early_rows,
             )
             self.carry[record.patch] = record.result.carry
             if record.result.overrun:
@@ -414,8 +431,8 @@ class HalleyModel:
                 self.status_overrun = 1
         self.windows[record.position] = record.beats
 
-    # Mark a window dropped and decode its patch's later windows again from a cleared carry
-    def drop_window(self, patch, seq):
+    # Mark a window dropped, or lost when it found the queue full, and decode its patch's later windows again
+    def drop_window(self, patch, seq, lost=False):
         records = [r for r in self.epoch_records if r.patch == patch]
         index = next((i for i, r in enumerate(records) if r.seq == seq), None)
         if index is None:
@@ -430,7 +447,11 @@ class HalleyModel:
             elif record.result.overrun:
                 self.overrun_total -= 1
 
+        # Leave a lost window's place empty, since it is never emitted
         records[index].dropped = True
+        records[index].lost = lost
+        if lost:
+            self.window_total -= 1
         self.carry[patch] = records[index].carry_in
         for record in records[index:]:
             self.decode(record)
@@ -443,6 +464,12 @@ class HalleyModel:
                 word, half = divmod(qubit // self.lanes, 2)
                 bank[base + word] = bank.get(base + word, 0) | posteriors[qubit] << (32 * half)
         return bank
+
+    # Start every patch's round number at a given value, so that a test can cross the wrap
+    def set_round_numbers(self, round_number):
+        if round_number % WINDOW_ROUNDS:
+            raise ValueError("start the round numbers at a multiple of 8, as a core reset does, so that the offsets hold")
+        self.round = [round_number & ROUND_MASK] * PATCHES
 
     def history_word(self, patch, slot):
         return self.history[HISTORY_SLOTS * patch + slot]

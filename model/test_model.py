@@ -153,7 +153,8 @@ def test_uncommitted_and_early_rows_give_no_flips():
     late = history({row: syndrome for row in range(9, 16)})
     assert decode_window(0, 2, 24, late, DEFAULT_WEIGHTS, 0, 600, 64).beats[1][0] == 0
     early = history({row: syndrome for row in range(2, 16)})
-    assert decode_window(0, 0, 8, early, DEFAULT_WEIGHTS, 0, 600, 64).beats[1][0] == 0
+    assert decode_window(0, 0, 8, early, DEFAULT_WEIGHTS, 0, 600, 64, early_rows=7).beats[1][0] == 0
+    assert decode_window(0, 0, 8, early, DEFAULT_WEIGHTS, 0, 600, 64).beats[1][0] == 1 << 40
 
 
 @pytest.mark.parametrize("time_weight", [2, 1])
@@ -356,3 +357,62 @@ def test_drop_window_clears_carry():
     assert patch_zero[2].carry_in == 0 and patch_zero[2].result.steps > 3
     assert model.read(0x0004) == 1 and model.read(0x0002) & 0x2
     assert model.read(0x0006) == 26
+
+
+def test_lost_window_uses_up_its_sequence_number():
+    check = 9
+    model = running_model()
+    for round_number in range(25):
+        for patch in range(12):
+            syndrome = 1 << check if patch == 0 and round_number == 8 else 0
+            for beat in beats_of(patch, syndrome):
+                model.beat(*beat)
+
+    patch_zero = [r for r in model.window_log if r.patch == 0]
+    assert patch_zero[1].result.carry == 1 << check
+    model.drop_window(0, 1, lost=True)
+    assert model.windows[patch_zero[1].position] is None
+    assert patch_zero[2].seq == 2 and patch_zero[2].carry_in == 0
+    assert model.windows[patch_zero[2].position][0][0] >> 8 & 0xFFFF == 2
+    assert model.read(0x0004) == 1 and model.read(0x0002) & 0x2
+    assert model.read(0x0006) == 25
+
+
+def wrap_rounds(start, rounds):
+    """Run a quiet stream with one data error a round from the given round number and return the windows."""
+    model = running_model()
+    model.set_round_numbers(start)
+    for round_number in range(rounds):
+        for patch in range(12):
+            syndrome = 0
+            if round_number % 3 == patch % 3:
+                qubit = (7 * round_number + patch) % DATA_QUBITS
+                syndrome = syndrome_of(checks_of(qubit, x_type=round_number % 2 == 0))
+            for beat in beats_of(patch, syndrome):
+                model.beat(*beat)
+    return model
+
+
+@pytest.mark.parametrize("start", [65520, 65528])
+def test_windows_cross_the_round_wrap(start):
+    rounds = 40
+    plain = wrap_rounds(0, rounds)
+    wrapped = wrap_rounds(start, rounds)
+
+    # Expect a window every eight rounds of each patch, the first one after eight closes
+    for patch in range(12):
+        records = [r for r in wrapped.window_log if r.patch == patch]
+        closes = [(r.round - start) & 0xFFFF for r in records]
+        assert closes[0] >= 8 and closes[0] - 8 < 8
+        assert all(later - earlier == 8 for earlier, later in zip(closes, closes[1:]))
+        assert [r.seq for r in records] == list(range(len(records)))
+        assert [r.early_rows for r in records] == [15 - closes[0]] + [0] * (len(records) - 1)
+        assert any(r.round < 16 for r in records)
+
+    # Expect the windows of a run from round 0, apart from the first committed round
+    assert len(plain.windows) == len(wrapped.windows)
+    for ours, theirs in zip(plain.windows, wrapped.windows):
+        assert ours[1:] == theirs[1:]
+        assert ours[0][0] & ~(0xFFFF << 24) == theirs[0][0] & ~(0xFFFF << 24)
+        assert (ours[0][0] >> 24) + start & 0xFFFF == theirs[0][0] >> 24 & 0xFFFF
+    assert any(w[1][0] or w[2][0] for w in wrapped.windows)

@@ -42,6 +42,7 @@ module config_registers #(
   input  logic                   window_emitted,
   input  logic                   window_overrun,
   input  logic                   window_dropped,
+  input  logic                   window_lost,
   input  logic [LANES-1:0]       update_valid,
   input  logic [LANES-1:0][24:0] update_result,
   input  logic                   round_span_valid,
@@ -271,7 +272,7 @@ module config_registers #(
       status_framing <= 1'b0;
     end else begin
       status_overrun <= window_overrun | (status_overrun & ~status_clear[0]);
-      status_dropped <= window_dropped | (status_dropped & ~status_clear[1]);
+      status_dropped <= window_dropped | window_lost | (status_dropped & ~status_clear[1]);
       status_framing <= framing_error | (status_framing & ~status_clear[2]);
     end
   end
@@ -361,18 +362,25 @@ module config_registers #(
   // Saturating event counters at 0x0003 to 0x0006
   localparam int COUNTERS = 4;
 
-  logic [COUNTERS-1:0] count_event;
-  logic [15:0]         count [COUNTERS];
+  logic [1:0]  count_step [COUNTERS];
+  logic [15:0] count [COUNTERS];
 
-  assign count_event = {window_emitted, window_overrun, window_dropped, framing_error};
+  // Count a lost window and an emitted dropped window that meet in one cycle as two drops
+  assign count_step[0] = {1'b0, framing_error};
+  assign count_step[1] = {window_dropped & window_lost, window_dropped ^ window_lost};
+  assign count_step[2] = {1'b0, window_overrun};
+  assign count_step[3] = {1'b0, window_emitted};
 
   for (genvar c = 0; c < COUNTERS; c++) begin : gen_counter
     logic        counter_clk;
     logic [15:0] value;
+    logic [16:0] sum;
+
+    assign sum = {1'b0, value} + {15'd0, count_step[c]};
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (count_event[c] & ~&value),
+      .enable      (|count_step[c] & ~&value),
       .force_on    (rst),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
@@ -382,7 +390,7 @@ module config_registers #(
       if (rst) begin
         value <= '0;
       end else begin
-        value <= value + 16'd1;
+        value <= sum[16] ? 16'hffff : sum[15:0];
       end
     end
 

@@ -81,6 +81,7 @@ module halley_dec #(
   logic                   window_emitted;
   logic                   window_overrun;
   logic                   window_dropped;
+  logic                   window_lost;
   logic [LANES-1:0]       update_valid;
   logic [LANES-1:0][24:0] update_result;
   logic                   round_span_valid;
@@ -413,6 +414,7 @@ module halley_dec #(
     .window_emitted      (window_emitted),
     .window_overrun      (window_overrun),
     .window_dropped      (window_dropped),
+    .window_lost         (window_lost),
     .window_cycles_valid (window_cycles_valid),
     .window_cycles       (window_cycles),
     .window_wait_valid   (window_wait_valid),
@@ -507,6 +509,7 @@ module halley_dec #(
     .window_emitted      (window_emitted),
     .window_overrun      (window_overrun),
     .window_dropped      (window_dropped),
+    .window_lost         (window_lost),
     .update_valid        (update_valid),
     .update_result       (update_result),
     .round_span_valid    (round_span_valid),

@@ -33,6 +33,7 @@ module match_engine (
   output logic         window_emitted,
   output logic         window_overrun,
   output logic         window_dropped,
+  output logic         window_lost,
   output logic         window_cycles_valid,
   output logic [15:0]  window_cycles,
   output logic         window_wait_valid,
@@ -88,25 +89,31 @@ module match_engine (
   logic [15:0] head_round;
   logic [4:0]  head_slot;
   logic [15:0] head_time;
+  logic [15:0] head_sequence;
+  logic        head_first;
   logic        head_dropped;
   logic        pop;
+  logic        queue_lost;
 
   match_queue u_queue (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .close_valid  (close_valid),
-    .close_patch  (close_patch),
-    .close_round  (close_round),
-    .close_slot   (close_slot),
-    .now          (now),
-    .head_valid   (head_valid),
-    .head_patch   (head_patch),
-    .head_round   (head_round),
-    .head_slot    (head_slot),
-    .head_time    (head_time),
-    .head_dropped (head_dropped),
-    .pop          (pop)
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .close_valid        (close_valid),
+    .close_patch        (close_patch),
+    .close_round        (close_round),
+    .close_slot         (close_slot),
+    .now                (now),
+    .head_valid         (head_valid),
+    .head_patch         (head_patch),
+    .head_round         (head_round),
+    .head_slot          (head_slot),
+    .head_time          (head_time),
+    .head_sequence      (head_sequence),
+    .head_first         (head_first),
+    .head_dropped       (head_dropped),
+    .pop                (pop),
+    .window_lost        (queue_lost)
   );
 
   // Track both node banks and the window each holds
@@ -114,6 +121,8 @@ module match_engine (
   logic [3:0]  bank_patch [2];
   logic [15:0] bank_round [2];
   logic [15:0] bank_time [2];
+  logic [15:0] bank_sequence [2];
+  logic        bank_first [2];
   logic [6:0]  bank_defects [2];
   logic [5:0]  bank_edges [2];
   logic        bank_overrun [2];
@@ -157,6 +166,8 @@ module match_engine (
         bank_patch[b] <= 4'd0;
         bank_round[b] <= 16'd0;
         bank_time[b] <= 16'd0;
+        bank_sequence[b] <= 16'd0;
+        bank_first[b] <= 1'b0;
         bank_defects[b] <= 7'd0;
         bank_edges[b] <= 6'd0;
         bank_overrun[b] <= 1'b0;
@@ -168,6 +179,8 @@ module match_engine (
         bank_patch[load_bank] <= head_patch;
         bank_round[load_bank] <= head_round;
         bank_time[load_bank] <= head_time;
+        bank_sequence[load_bank] <= head_sequence;
+        bank_first[load_bank] <= head_first;
         bank_defects[load_bank] <= 7'd0;
         bank_edges[load_bank] <= 6'd0;
         bank_overrun[load_bank] <= 1'b0;
@@ -382,6 +395,8 @@ module match_engine (
     .take              (take),
     .take_patch        (bank_patch[engine_bank]),
     .take_round        (bank_round[engine_bank]),
+    .take_sequence     (bank_sequence[engine_bank]),
+    .take_first        (bank_first[engine_bank]),
     .take_defects      (bank_defects[engine_bank]),
     .take_edges        (bank_edges[engine_bank]),
     .take_overrun      (bank_overrun[engine_bank]),
@@ -500,6 +515,7 @@ module match_engine (
       window_emitted <= 1'b0;
       window_overrun <= 1'b0;
       window_dropped <= 1'b0;
+      window_lost <= 1'b0;
       window_cycles_valid <= 1'b0;
       window_cycles <= 16'd0;
       window_wait_valid <= 1'b0;
@@ -508,6 +524,7 @@ module match_engine (
       window_emitted <= beat_last_accepted && emission_pending;
       window_overrun <= beat_last_accepted && emission_pending && emitted_overrun;
       window_dropped <= beat_last_accepted && emission_pending && emitted_dropped;
+      window_lost <= queue_lost;
       window_cycles_valid <= beat_last_accepted && emission_pending && !emitted_dropped;
       window_cycles <= cycle_count;
       window_wait_valid <= take && !bank_dropped[engine_bank];

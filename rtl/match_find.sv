@@ -9,6 +9,8 @@ module match_find (
   input  logic         take,
   input  logic [3:0]   take_patch,
   input  logic [15:0]  take_round,
+  input  logic [15:0]  take_sequence,
+  input  logic         take_first,
   input  logic [6:0]   take_defects,
   input  logic [5:0]   take_edges,
   input  logic         take_overrun,
@@ -1054,11 +1056,12 @@ module match_find (
       defect_words <= 5'd0;
     end else if (take) begin
       patch <= take_patch;
-      sequence_number <= {3'd0, take_round[15:3]} - 16'd1;
+      sequence_number <= take_sequence;
       first_round <= take_round - 16'd15;
       defects <= take_defects;
       edge_total <= take_edges;
-      first_row <= (take_round < 16'd15) ? 4'(16'd15 - take_round) : 4'd0;
+      // Only a patch's first window has rows before round 0, and it closes at R = offset + 8
+      first_row <= take_first ? {1'b0, ~take_round[2:0]} : 4'd0;
       dropped <= take_dropped;
       defect_words <= 5'((take_defects + 7'd7) >> 3);
       list_reads <= 5'((take_defects + 7'd7) >> 3) + 5'((take_edges + 6'd7) >> 3);

@@ -20,8 +20,13 @@ module match_queue #(
   output logic [15:0] head_round,
   output logic [4:0]  head_slot,
   output logic [15:0] head_time,
+  output logic [15:0] head_sequence,
+  output logic        head_first,
   output logic        head_dropped,
-  input  logic        pop
+  input  logic        pop,
+
+  // Window refused by a full queue
+  output logic        window_lost
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
@@ -31,6 +36,8 @@ module match_queue #(
     logic [15:0] round;
     logic [4:0]  slot;
     logic [15:0] time_closed;
+    logic [15:0] sequence_number;
+    logic        first;
   } window_t;
 
   // Give each patch its window offset within eight rounds
@@ -55,8 +62,8 @@ module match_queue #(
   logic [DEPTH-1:0]      occupied;
   logic [2:0]            age [DEPTH];
   logic [DEPTH-1:0]      dropped;
+  logic [DEPTH-1:0]      same_patch;
 
-  // Refuse a window when all entries are taken; this needs about ten rounds of backpressure
   logic window_closes;
   logic full;
 
@@ -83,10 +90,81 @@ module match_queue #(
     end
   end
 
-  assign window_closes = closed && closed_round >= 16'd8 && closed_round[2:0] == offset(closed_patch);
+  // Track each patch's windows
+  logic [11:0] patch_ready;
+  logic [11:0] patch_opened;
+  logic [15:0] patch_sequence [12];
+
+  for (genvar p = 0; p < 12; p++) begin : gen_patch
+    logic        closes_here;
+    logic        window_here;
+    logic        gated_clk;
+    logic [15:0] sequence_number;
+
+    assign closes_here = closed && closed_patch == 4'(p);
+    assign window_here = window_closes && closed_patch == 4'(p);
+
+    // Open windows once the patch has closed rounds 0 to 7, so that the round number may wrap
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        patch_ready[p] <= 1'b0;
+        patch_opened[p] <= 1'b0;
+      end else begin
+        if (closes_here && closed_round[2:0] == 3'd7) begin
+          patch_ready[p] <= 1'b1;
+        end
+        if (window_here) begin
+          patch_opened[p] <= 1'b1;
+        end
+      end
+    end
+
+    // Count every window, lost ones included
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (window_here),
+      .force_on    (rst),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        sequence_number <= 16'd0;
+      end else begin
+        sequence_number <= sequence_number + 16'd1;
+      end
+    end
+
+    assign patch_sequence[p] = sequence_number;
+  end
+
+  // Select the closing patch's state
+  logic        closed_ready;
+  logic        closed_opened;
+  logic [15:0] closed_sequence;
+
+  always_comb begin
+    closed_ready = 1'b0;
+    closed_opened = 1'b0;
+    closed_sequence = 16'd0;
+    for (int p = 0; p < 12; p++) begin
+      if (closed_patch == 4'(p)) begin
+        closed_ready = patch_ready[p];
+        closed_opened = patch_opened[p];
+        closed_sequence = patch_sequence[p];
+      end
+    end
+  end
+
+  // Lose a window that finds every entry taken
+  // Its patch's previous window is then still queued and dropped, or was lost too, because the other patches close
+  // only 11 windows in eight rounds. The patch's carry bits are therefore cleared before its next window loads.
+  assign window_closes = closed && closed_ready && closed_round[2:0] == offset(closed_patch);
   assign fill = tail - head;
   assign full = fill == (INDEX_BITS + 1)'(DEPTH);
   assign push = window_closes && !full;
+  assign window_lost = window_closes && full;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -119,10 +197,18 @@ module match_queue #(
     );
 
     always_ff @(posedge gated_clk) begin
-      stored <= '{patch: closed_patch, round: closed_round, slot: closed_slot, time_closed: closed_time};
+      stored <= '{
+        patch: closed_patch,
+        round: closed_round,
+        slot: closed_slot,
+        time_closed: closed_time,
+        sequence_number: closed_sequence,
+        first: !closed_opened
+      };
     end
 
     assign windows[i] = stored;
+    assign same_patch[i] = stored.patch == closed_patch;
 
     // Drop a window that its patch's fifth later close would overwrite
     always_ff @(posedge clk) begin
@@ -155,11 +241,16 @@ module match_queue #(
   assign head_round = windows[head_index].round;
   assign head_slot = windows[head_index].slot;
   assign head_time = windows[head_index].time_closed;
+  assign head_sequence = windows[head_index].sequence_number;
+  assign head_first = windows[head_index].first;
   assign head_dropped = dropped[head_index]
                         || (closed && closed_patch == head_patch && age[head_index] == 3'd4)
                         || (close_valid && close_patch == head_patch && age[head_index] == 3'd4);
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    window_closes |-> !full);
+  lost_only_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    window_lost |-> &occupied);
+
+  lost_after_drop: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    window_lost |-> !(|(occupied & ~dropped & same_patch)));
 
 endmodule

@@ -43,6 +43,7 @@ module halley_dec_tb;
   localparam logic [15:0] ADDR_STATUS       = 16'h0002;
   localparam logic [15:0] ADDR_DROP_COUNT   = 16'h0004;
   localparam logic [15:0] ADDR_OVERRUN_COUNT = 16'h0005;
+  localparam logic [15:0] ADDR_WINDOW_COUNT = 16'h0006;
 
   // Memory depths
   localparam int PROGRAM_DEPTH = 4096;
@@ -165,6 +166,7 @@ module halley_dec_tb;
   int          segment_count = 0;
   int          segment_received = 0;
   int          segment_drops = 0;
+  int          segment_lost = 0;
   int          segment_overruns = 0;
   logic [127:0] window_header = '0;
   int          pending_base = 0;
@@ -174,6 +176,9 @@ module halley_dec_tb;
   int          window_index = 0;
   int          windows_checked = 0;
   bit          dropped_last [12];
+  bit          sequence_seen [12];
+  logic [15:0] last_sequence [12];
+  logic [15:0] lost_run [12];
   longint      window_header_time [WINDOW_DEPTH / WINDOW_STRIDE];
   longint      window_last_time [WINDOW_DEPTH / WINDOW_STRIDE];
   logic [127:0] held_data = '0;
@@ -414,15 +419,19 @@ module halley_dec_tb;
     if (window_beat != 0)
       report($sformatf("[%0d] window %0d cut off after %0d beats", core_cycle, window_index, window_beat));
     if (segment_count > 0)
-      report($sformatf("[%0d] segment closed with %0d of %0d windows", core_cycle, segment_received, segment_count));
+      report($sformatf("[%0d] segment closed with %0d of %0d windows (%0d lost)", core_cycle, segment_received,
+               segment_count, segment_lost));
     window_beat = 0;
     held_pending = 1'b0;
     segment_base = pending_base;
     segment_count = pending_count;
     segment_received = 0;
     segment_drops = 0;
+    segment_lost = 0;
     segment_overruns = 0;
     foreach (dropped_last[p]) dropped_last[p] = 1'b0;
+    foreach (sequence_seen[p]) sequence_seen[p] = 1'b0;
+    foreach (lost_run[p]) lost_run[p] = '0;
   endfunction
 
   task automatic core_reset(input int low_cycles, input int next_beat);
@@ -532,12 +541,33 @@ module halley_dec_tb;
 
     // Choose the expected window at its header
     if (window_beat == 0) begin
-      if (segment_received >= segment_count)
+      if (segment_received + segment_lost >= segment_count)
         fail($sformatf("unexpected window after the %0d expected ones, header 0x%032h", segment_count, data));
-      window_index = segment_base + segment_received;
+      window_index = segment_base + segment_received + segment_lost;
       base = window_index * WINDOW_STRIDE;
       header = window_memory[base + 1];
+
+      // Skip the windows that a full queue lost, which leave a gap in their patch's sequence numbers
+      while (allow_drops && header[23:0] !== data[23:0] && window_index < segment_base + segment_count - 1) begin
+        patch = header[3:0];
+        dropped_last[patch] = 1'b1;
+        lost_run[patch]++;
+        segment_lost++;
+        report($sformatf("[%0d] window %0d lost: patch %0d, sequence %0d", core_cycle, window_index, patch,
+                 header[23:8]));
+        window_index++;
+        base = window_index * WINDOW_STRIDE;
+        header = window_memory[base + 1];
+      end
       patch = header[3:0];
+
+      // Check that the patch's sequence number rose by one for each window since its last
+      if (sequence_seen[patch] && data[23:8] !== last_sequence[patch] + lost_run[patch] + 16'd1)
+        fail($sformatf("patch %0d sequence %0d follows %0d with %0d lost windows between", patch, data[23:8],
+                       last_sequence[patch], lost_run[patch]));
+      sequence_seen[patch] = 1'b1;
+      last_sequence[patch] = data[23:8];
+      lost_run[patch] = '0;
       window_header_time[window_index] = core_cycle + 1;
       window_header = data;
       if (allow_drops && data[41] === 1'b1) window_mode = 2;
@@ -660,10 +690,11 @@ module halley_dec_tb;
   task automatic wait_windows(input int count, input int timeout);
     longint limit;
     limit = core_cycle + longint'(timeout);
-    while (segment_received < count) begin
+    while (segment_received + segment_lost < count) begin
       core_tick();
       if (core_cycle > limit)
-        fail($sformatf("only %0d of %0d windows arrived within %0d cycles", segment_received, count, timeout));
+        fail($sformatf("only %0d of %0d windows arrived or were lost within %0d cycles", segment_received + segment_lost,
+                       count, timeout));
     end
   endtask
 
@@ -685,22 +716,33 @@ module halley_dec_tb;
       fail($sformatf("%s reads 0 after traffic", label));
   endtask
 
-  task automatic check_drops(input int minimum);
+  task automatic check_drops(input int minimum, input int minimum_lost);
     logic [31:0] count;
     logic [31:0] overruns;
+    logic [31:0] emitted;
     logic [31:0] status;
+    int          missing;
+    missing = segment_drops + segment_lost;
     read_register(ADDR_OVERRUN_COUNT, overruns);
     if (overruns[15:0] != segment_overruns[15:0])
       fail($sformatf("OVERRUN_COUNT reads %0d but %0d windows arrived marked overrun", overruns[15:0], segment_overruns));
+    read_register(ADDR_WINDOW_COUNT, emitted);
+    if (emitted[15:0] != segment_received[15:0])
+      fail($sformatf("WINDOW_COUNT reads %0d but %0d windows arrived", emitted[15:0], segment_received));
     read_register(ADDR_DROP_COUNT, count);
     read_register(ADDR_STATUS, status);
-    report($sformatf("[%0d] %0d windows arrived marked dropped, DROP_COUNT reads %0d", core_cycle, segment_drops, count));
-    if (count[15:0] != segment_drops[15:0])
-      fail($sformatf("DROP_COUNT reads %0d but %0d windows arrived marked dropped", count[15:0], segment_drops));
+    report($sformatf("[%0d] %0d windows arrived marked dropped and %0d were lost, DROP_COUNT reads %0d", core_cycle,
+             segment_drops, segment_lost, count));
+    if (count[15:0] != missing[15:0])
+      fail($sformatf("DROP_COUNT reads %0d but %0d windows arrived marked dropped and %0d were lost", count[15:0],
+                     segment_drops, segment_lost));
     if (segment_drops < minimum)
       fail($sformatf("only %0d windows were dropped where at least %0d must be", segment_drops, minimum));
-    if (status[1] !== (segment_drops > 0))
-      fail($sformatf("STATUS.dropped is %b with %0d dropped windows", status[1], segment_drops));
+    if (segment_lost < minimum_lost)
+      fail($sformatf("only %0d windows were lost where at least %0d must be", segment_lost, minimum_lost));
+    if (status[1] !== (missing > 0))
+      fail($sformatf("STATUS.dropped is %b with %0d dropped and %0d lost windows", status[1], segment_drops,
+                     segment_lost));
   endtask
 
   // Print what the ports show of the throughput
@@ -839,12 +881,13 @@ module halley_dec_tb;
         OP_CFG_RESET_IN_ACCESS: cfg_reset_in_access(int'(a), c, d);
         OP_EXPECT_NO_TAKE: expect_no_take(int'(b));
         OP_CHECK_SEGMENT: begin
-          if (segment_received != int'(b))
-            fail($sformatf("%0d windows arrived where %0d were expected", segment_received, b));
-          report($sformatf("[%0d] all %0d expected windows arrived", core_cycle, b));
+          if (segment_received + segment_lost != int'(b))
+            fail($sformatf("%0d windows arrived and %0d were lost where %0d were expected", segment_received,
+                           segment_lost, b));
+          report($sformatf("[%0d] all %0d expected windows arrived or were lost", core_cycle, b));
         end
         OP_ALLOW_DROPS: allow_drops = b[0];
-        OP_CHECK_DROPS: check_drops(int'(a));
+        OP_CHECK_DROPS: check_drops(int'(a), int'(b));
         OP_FIGURE: check_figure(int'(a[7:0]), a[8], b[15:0], longint'(c));
         OP_SPAN_CHECK: begin
           value = window_memory[int'(b) * WINDOW_STRIDE][31:0];

@@ -285,15 +285,16 @@ class Case:
         self.wait_cycles(600)
         self.emit(OP_CHECK_SEGMENT, b=len(self.model.windows) - self.segment_base)
 
-    def check_counters(self):
-        for address in (UPDATE_SIGNATURE, FRAMING_COUNT, WINDOW_COUNT):
+    def check_counters(self, minimum_lost=0):
+        for address in (UPDATE_SIGNATURE, FRAMING_COUNT):
             self.read(address)
 
-        # Drops change which windows overrun, so the testbench counts both from the windows it took
+        # Drops and losses change which windows overrun and arrive, so the testbench counts them from the windows it took
         if self.allow_drops:
             self.read(STATUS, mask=~0x3 & ALL_ONES)
-            self.emit(OP_CHECK_DROPS, a=1)
+            self.emit(OP_CHECK_DROPS, a=1, b=minimum_lost)
         else:
+            self.read(WINDOW_COUNT)
             self.read(OVERRUN_COUNT)
             self.read(DROP_COUNT)
             self.read(STATUS)
@@ -317,7 +318,7 @@ class Case:
             variant = beats
             if record.carry_in:
                 other = decode_window(record.patch, record.seq, record.round, record.words, record.weights, 0,
-                                      record.step_limit, record.peel_reserve)
+                                      record.step_limit, record.peel_reserve, early_rows=record.early_rows)
                 variant = [data for data, _ in other.beats]
                 if self.allow_drops and other.carry != record.result.carry:
                     raise RuntimeError(f"{self.name}: window {position} after a drop changes the next carry")
@@ -496,7 +497,8 @@ def case_cfg_reset():
     case.check_counters()
     for record in case.records():
         outcomes = [decode_window(record.patch, record.seq, record.round, record.words, record.weights,
-                                  record.carry_in, limit, record.peel_reserve).beats for limit in (590, 600)]
+                                  record.carry_in, limit, record.peel_reserve,
+                                  early_rows=record.early_rows).beats for limit in (590, 600)]
         if outcomes[0] != outcomes[1]:
             raise RuntimeError(f"cfg_reset: window {record.position} depends on which STEP_LIMIT write landed")
     return case
@@ -583,6 +585,18 @@ def case_backpressure():
     case.note("corr_ready high again")
     case.drain()
     case.check_counters()
+
+    # Hold corr_ready low for 16 rounds, which fills the queue of 16 windows and loses the later ones
+    starts = sparse_rounds(case, workload, 24, send=False)
+    case.send_async()
+    case.note("corr_ready low for 16 rounds")
+    case.emit(OP_WAIT_BEAT, b=starts[2])
+    case.emit(OP_CORR_READY, b=READY_LOW)
+    case.emit(OP_WAIT_BEAT, b=starts[18])
+    case.emit(OP_CORR_READY, b=READY_HIGH)
+    case.note("corr_ready high again")
+    case.drain()
+    case.check_counters(minimum_lost=1)
     return case
 
 
@@ -656,7 +670,25 @@ def case_power_up():
     case.wait_init()
     case.configure()
     case.note("24 rounds after the core reset at round 30")
-    sparse_rounds(case, workload, 24)
+    sparse_rounds(case, workload, 2)
+
+    # Stop after patch 4 in the third round, so that patches 0 to 4 close their first windows a round ahead of the rest
+    case.note("run cleared after patch 4 of the third round")
+    beats = workload.round()
+    stop = 5 * BEATS_PER_PATCH
+    case.offer(beats[:stop - 10])
+    case.send()
+    case.write(CTRL, 0)
+    case.offer(beats[stop - 10:stop], round_start=False)
+    case.send()
+    case.expect_no_take(100)
+    case.model.write(CTRL, 1)
+    case.offer(beats[stop:], round_start=False)
+    case.send_async()
+    case.wait_cycles(20)
+    case.write(CTRL, 1, model=False)
+    case.emit(OP_WAIT_SENT)
+    sparse_rounds(case, workload, 21)
     case.drain()
     case.check_counters()
     return case
@@ -861,7 +893,7 @@ def same_word_qubit():
 def consecutive_word_writes(record):
     trace = []
     decode_window(record.patch, record.seq, record.round, record.words, record.weights, record.carry_in,
-                  record.step_limit, record.peel_reserve, trace=trace)
+                  record.step_limit, record.peel_reserve, trace=trace, early_rows=record.early_rows)
     count = 0
     for first, second in zip(trace, trace[1:]):
         if first[0] == "write" and second[0] == "write" and first[1] // 8 == second[1] // 8 and first[1] != second[1]:
