@@ -8,8 +8,8 @@ THREADS ?= 4
 SYNTH_LANES ?=
 export SYNTH_LANES
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-bad equiv early image ci-flow ci model-tests cases cases-check function bench FORCE
-all: place
+.PHONY: all synth floorplan place cts route final routed-image check-floorplan check-floorplan-bad equiv early image ci-flow ci model-tests cases cases-check function bench FORCE
+all: final
 
 # Sources
 # The design file lists the sources once it exists, and until then every file in rtl/ is read, the package first.
@@ -32,7 +32,8 @@ SLOW_LIBS := $(call cell_libs,SS,RVT LVT) $(foreach macro,$(MACROS),$(LIB_DIR)/$
 # Cells that no stage chooses
 # The thin cells crowd the pins, and the other flops have no scan twin or an asynchronous reset. Clock gates come only from the RTL.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*
-export DESIGN_TOP THREADS REPORT_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FLOW_SDC DONT_USE_CELLS
+FAST_LIBS := $(call cell_libs,FF,RVT LVT) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export DESIGN_TOP THREADS REPORT_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS FLOW_SDC DONT_USE_CELLS
 
 comma := ,
 include tools/flow.mk
@@ -93,6 +94,59 @@ $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/place.stamp
 
 place: $(BUILD_DIR)/3_place.def
 
+# Clock trees and repair at both corners
+CORNER_KIT = $(LAYOUT_KIT) $(FAST_LIBS)
+LAYOUT_SETTINGS = flow/read_layout.tcl flow/timing.tcl flow/checks.tcl flow/settings/floorplan.tcl \
+  flow/settings/place.tcl flow/settings/cts.tcl $(FLOW_SDC) constraints/func.sdc
+CTS_INPUTS = $(BUILD_DIR)/3_place.def flow/cts.tcl $(LAYOUT_SETTINGS)
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/3_place.def FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(CORNER_KIT))
+
+$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/cts.stamp
+	$(call pnr_stage,cts,flow/cts.tcl,$(BUILD_DIR)/3_place.def,$@)
+
+cts: $(BUILD_DIR)/4_cts.def
+
+# Global routing, antenna check, fill and detailed routing
+ROUTE_INPUTS = $(BUILD_DIR)/4_cts.def flow/route.tcl flow/settings/route.tcl $(LAYOUT_SETTINGS)
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/4_cts.def FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),$(CORNER_KIT))
+
+$(BUILD_DIR)/5_route.def: $(BUILD_DIR)/route.stamp
+	$(call pnr_stage,route,flow/route.tcl,$(BUILD_DIR)/4_cts.def,$@)
+
+route: $(BUILD_DIR)/5_route.def
+
+# Extraction, final timing, netlist and parasitics
+FINAL_INPUTS = $(BUILD_DIR)/5_route.def flow/final.tcl flow/settings/route.tcl $(LAYOUT_SETTINGS)
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_route.def FORCE
+	$(call content_stamp,$(FINAL_INPUTS),$(CORNER_KIT))
+
+$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/final.stamp
+	$(call pnr_stage,final,flow/final.tcl,$(BUILD_DIR)/5_route.def,$@)
+
+# GDS with the kit's cells
+# The SRAMs of the kit have no layout, so they stay as their LEF views.
+CELL_GDS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/merge_gds.py
+	@echo "== gds: flow/merge_gds.py"
+	@$(LAYOUT_PYTHON) flow/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --top $(DESIGN_TOP) \
+	  --allow-empty 'fakeram*' --out $@ > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@grep '^merge:' $(LOG_DIR)/gds.log
+
+final: $(BUILD_DIR)/6_final.gds
+
+# Picture of the routed design
+doc/images/routed.png: $(BUILD_DIR)/6_final.def flow/image_routed.tcl flow/shrink_png.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$< STAGE_OUTPUT=$(BUILD_DIR)/routed_full.png \
+	  openroad -no_init -exit flow/image_routed.tcl > $(LOG_DIR)/image_routed.log 2>&1
+	python3 flow/shrink_png.py $(BUILD_DIR)/routed_full.png $@
+
+routed-image: doc/images/routed.png
+
 # Floorplan and scan check
 check-floorplan: $(BUILD_DIR)/3_place.def
 	python3 flow/check_floorplan.py --def $(BUILD_DIR)/3_place.def --floorplan $(BUILD_DIR)/2_floorplan.def
@@ -148,6 +202,102 @@ bench:
 # Continuous integration
 ci:
 	@bash flow/ci_steps.sh
+
+# Project checks beside sign-off
+.PHONY: own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad targets targets-bad clock-tree clock-tree-bad
+CHECKS_DIR = $(BUILD_DIR)/checks
+CHECK_THREADS ?= 4
+CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
+CHECK_SLOW_LIBS = $(call cell_libs,SS,RVT LVT SLVT) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+CHECK_FAST_LIBS = $(call cell_libs,FF,RVT LVT SLVT) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+VERILATOR ?= verilator
+
+# Scan shift through every chain of the placed netlist
+SCAN_NETLIST ?= $(BUILD_DIR)/3_place.v
+scan-sim: $(BUILD_DIR)/3_place.def
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== scan-sim: $(SCAN_NETLIST)"
+	@python3 signoff/checks/scan_sim.py --netlist $(SCAN_NETLIST) --lib $(call cell_libs,SS,RVT LVT SLVT) \
+	  --work $(CHECKS_DIR)/scan_sim --flow-log $(LOG_DIR)/place_gp.log --verilator "$(VERILATOR)" --threads $(CHECK_THREADS)
+
+# The scan check must fail on a chain whose middle flop cannot shift
+scan-sim-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== scan-sim-bad: tests/cases/scan_enable_tied must fail"
+	@if python3 signoff/checks/scan_sim.py --netlist tests/cases/scan_enable_tied/netlist.v --lib $(call cell_libs,SS,RVT LVT SLVT) \
+	  --work $(CHECKS_DIR)/scan_sim_bad --verilator "$(VERILATOR)" --threads $(CHECK_THREADS) > $(CHECKS_DIR)/scan_sim_bad.log 2>&1; then \
+	  echo "the scan check passed a chain whose scan enable is tied low"; exit 1; fi
+	@grep "FAIL: chain 6:" $(CHECKS_DIR)/scan_sim_bad.log
+
+# Four-state runs of the top testbench from an unknown start
+XPROP_TESTS ?= power_up core_reset cfg_reset
+XPROP_FILES = $(RTL_FILES) $(wildcard tests/models/*.sv) tb/halley_dec_tb.sv
+xprop:
+	@echo "== xprop: $(XPROP_TESTS)"
+	@python3 signoff/checks/xprop.py --simulator "$(FOUR_STATE_SIM)" --tests $(XPROP_TESTS) --work $(CHECKS_DIR)/xprop $(XPROP_FILES)
+
+# The four-state check must fail when the resets end before they act
+xprop-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== xprop-bad: tests/cases/xprop_short_reset must fail"
+	@if python3 signoff/checks/xprop.py --simulator "$(FOUR_STATE_SIM)" --tests xprop_short_reset \
+	  --work $(CHECKS_DIR)/xprop_bad $(XPROP_FILES) > $(CHECKS_DIR)/xprop_bad.log 2>&1; then \
+	  echo "the four-state check passed a reset too short to act"; exit 1; fi
+	@grep "FAIL: xprop_short_reset: BENCH FAIL: unknown value" $(CHECKS_DIR)/xprop_bad.log
+
+# Utilization, cell count and Vt shares
+# TARGETS_NETLIST, where given, is counted in place of the DEF's cells.
+TARGETS_DEF ?= $(BUILD_DIR)/3_place.def
+TARGETS_NETLIST ?=
+targets: $(BUILD_DIR)/3_place.def
+	@echo "== targets: $(TARGETS_DEF) $(TARGETS_NETLIST)"
+	@python3 signoff/checks/targets.py --def $(TARGETS_DEF) --floorplan $(BUILD_DIR)/2_floorplan.def \
+	  $(if $(TARGETS_NETLIST),--netlist $(TARGETS_NETLIST)) --lef $(CHECK_LEFS)
+
+# The target check must fail on a design heavy in SLVT cells
+targets-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== targets-bad: tests/cases/targets_slvt_heavy must fail"
+	@if python3 signoff/checks/targets.py --def tests/cases/targets_slvt_heavy/placed.def \
+	  --floorplan tests/cases/targets_slvt_heavy/placed.def --lef $(CHECK_LEFS) > $(CHECKS_DIR)/targets_bad.log 2>&1; then \
+	  echo "the target check passed 60% SLVT cells"; exit 1; fi
+	@grep "FAIL: SLVT share" $(CHECKS_DIR)/targets_bad.log
+
+# Skew and insertion delay of clk_core at both corners
+CLOCK_TREE_DEF ?= $(BUILD_DIR)/4_cts.def
+clock_tree_run = STAGE_INPUT=$(CLOCK_TREE_DEF) CHECK_CORNER=$(1) CHECK_LIBS='$(2)' CHECK_LEFS='$(CHECK_LEFS)' \
+  MODE_SDC=constraints/func.sdc $(PNR_RUN) signoff/checks/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_$(1).log 2>&1 || status=1; \
+  grep '^clock-tree:' $(CHECKS_DIR)/clock_tree_$(1).log || { echo "clock-tree: FAIL: the $(1) run printed nothing of its own"; status=1; };
+
+clock-tree:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== clock-tree: $(CLOCK_TREE_DEF)"
+	@status=0; $(call clock_tree_run,slow,$(CHECK_SLOW_LIBS)) $(call clock_tree_run,fast,$(CHECK_FAST_LIBS)) exit $$status
+
+# The clock check must fail plainly on a clock without a tree
+clock-tree-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== clock-tree-bad: tests/cases/clock_tree_missing must fail"
+	@if $(MAKE) --no-print-directory clock-tree CLOCK_TREE_DEF=tests/cases/clock_tree_missing/placed.def > $(CHECKS_DIR)/clock_tree_bad.log 2>&1; then \
+	  echo "the clock check passed a clock without a tree"; exit 1; fi
+	@grep "FAIL: no clock tree in the given database" $(CHECKS_DIR)/clock_tree_bad.log
+
+# Every project check that runs on the placed design
+# The clock check waits for a design with clock trees, so it stays out until the flow's clock tree stage lands.
+OWN_CHECKS ?= scan-sim xprop targets
+own-checks: $(BUILD_DIR)/3_place.def
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -o $(BUILD_DIR)/3_place.def $$check || failed="$$failed $$check"; done; \
+	  echo "own-checks: clock-tree left out, since the placed design has no clock tree"; \
+	  if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	  echo "own-checks: PASS: $(OWN_CHECKS)"
+
+# Every project check on its bad case
+own-checks-bad:
+	@failed=""; for check in scan-sim-bad xprop-bad targets-bad clock-tree-bad; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own-checks-bad: FAIL:$$failed"; exit 1; fi; \
+	  echo "own-checks-bad: PASS: every check failed on its bad case"
 
 .PRECIOUS: $(BUILD_DIR)/%.stamp
 FORCE:

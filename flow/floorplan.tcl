@@ -227,10 +227,10 @@ set_io_pin_constraint -pin_names [port_names {scan_in* scan_en test_mode}] -regi
 set_io_pin_constraint -pin_names [port_names {scan_out*}] -region [span_region bottom $south_east_span]
 
 # Pin the core clock and reset at the south centre
-# The history bank holds the middle of the south edge, so both pins stand at the end of the span just west of it.
+# The history bank holds the middle of the south edge, so both pins stand at the end of the span just west of it. Each is forced onto the nearest track inside the die at the layer's own width, because a pin off its track or across the die edge breaks the routing rules.
 set centre_x [expr {[lindex $south_west_span 1] - 0.48}]
-place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $centre_x 0] -pin_size {0.048 0.48}
-place_pin -pin_name rst_core_n -layer $pin_layer_vertical -location [list [expr {$centre_x - 0.96}] 0] -pin_size {0.048 0.48}
+place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $centre_x 0] -force_to_die_boundary
+place_pin -pin_name rst_core_n -layer $pin_layer_vertical -location [list [expr {$centre_x - 0.96}] 0] -force_to_die_boundary
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $pin_corner_keepout
 
 # Insert taps

@@ -81,3 +81,28 @@ entries 72 and 98 of the member table, and an ancilla pair flag of a lane).
 The bench's check that the link outputs fall one edge after a test-mode reset
 passes with the reset removed too, because the link is idle then; only the
 register access that never gets its acknowledge catches that mutant.
+
+Window wrap and full queue
+--------------------------
+
+The window queue now opens a patch's windows with a sticky flag after its
+eighth round, numbers them with a counter for each patch, and loses a window
+that finds all 16 entries taken. The backpressure run gained a phase with
+``corr_ready`` low for 16 rounds, in which 6 windows were lost and
+``DROP_COUNT`` read 23 (17 marked dropped and 6 lost).
+
+The first mutant run left a new survivor (10). It made every patch use patch
+11's flag. Patch 11 closes each round last, so the mutant only differs when a
+patch runs ahead of patch 11 before its first window. The ``power_up`` run
+now clears ``CTRL.run`` after patch 4 of the third round after its core reset.
+That puts patches 0 to 4 a round ahead, and the mutant then loses patch 0's
+first window::
+
+    BENCH FAIL: window 35 beat 0: expected 0x...fff9000000, got 0x...fffa000004
+
+=========================  ===================  =========
+Draw                       Caught               Bar
+=========================  ===================  =========
+30 over all modules        27 (90%)             26
+20 in control logic        16 (80%)             14
+=========================  ===================  =========

@@ -1,14 +1,17 @@
 Runs
 ====
 
-Each row is one run of the flow through detailed placement and repair
-(``make place``). The RTL was still being written, and it changed between most
-runs. Timing is at the SS corner with the
-flow's constraints, ideal clocks, placement parasitics, 5% OCV, the 10% SRAM
-derate and 30 ps of setup uncertainty, so every figure is an estimate that
-rests on the SRAMs' typical-only views. Overflow is the global placer's final
-density overflow. No run was routed yet, so there is no DRC count. Area is the
-placed standard-cell and SRAM area.
+Each row is one run of the layout flow. Runs 1 to 8 went through detailed
+placement and repair (``make place``), and the RTL changed between most of
+them. Their timing is at the SS corner with ideal clocks and placement
+parasitics, and their overflow is the global placer's final density overflow.
+From run 9 on the flow goes on through the clock trees, routing and extraction
+at SS and FF. WNS and TNS are then setup at SS, and hold is the worst at FF, on
+the last wires of the stage reached (extracted after routing). Overflow counts
+the gcell edges over the adjusted and over the real capacity of global
+routing, and DRC the router's violations. Every figure rests on the SRAMs'
+typical-only views and 5% OCV, so it is an estimate. Area is the placed
+standard-cell and SRAM area.
 
 ===  ==========================  ==========  ======  =========  =======  ========  =====  ===============
 Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflow  DRC    Area um2
@@ -22,6 +25,13 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
 7    repair kept to the          placement   -18.2   -736.9     19.4     0.0987    --     20650 (58%)
      synthesis cells
 8    run 7 at medium effort      placement   -42.8   -3096.0    31.6     0.0988    --     20790 (58%)
+9    clock trees, SRAMs on a     clock tree  -71.3   -34827.7   10.3     --        --     not kept
+     shared leaf net
+10   SRAM clock buffers          clock tree  12.4    0.0        11.4     --        --     21565 (60%)
+11   routing of run 10           routing     26.9    0.0        15.0     21 / 0    8      not kept
+12   core clock pins on track    routing     29.8    0.0        15.0     18 / 0    0      not kept
+13   newer RTL                   final       29.9    0.0        11.6     91 / 0    0      not kept
+14   newer RTL                   final       31.2    0.0        11.6     76 / 0    0      22069 (61%)
 ===  ==========================  ==========  ======  =========  =======  ========  =====  ===============
 
 The records:
@@ -35,3 +45,6 @@ The records:
   set ``LANES`` to 4.
 - ``05_function_checks.rst``: the sign-off function checks on the RTL, the
   fault that stopped the mutant check, and the surviving mutants.
+- ``06_clock_trees.rst``: runs 9 and 10, the SRAM clocks and the first trees.
+- ``07_routing.rst``: runs 11 to 14, overflow, the core clock pins, the hold
+  buffers on the scan chains and the sign-off checks of the routed block.

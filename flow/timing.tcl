@@ -1,0 +1,80 @@
+# Timing steps behind the clock trees
+
+# Keep repair off the nets into the node banks' address pins
+# The find loop has no room for hold buffers between the address select and the banks, so hold repair pads the register inputs ahead of the select instead.
+proc protect_node_addresses {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match "*u_node_bank*" [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match "addr_in*" [[$iterm getMTerm] getName]]} {
+        [$iterm getNet] setDoNotTouch 1
+        incr count
+      }
+    }
+  }
+  puts "timing: $count address nets of the node banks are kept out of repair"
+}
+
+# Report setup and hold at each corner
+proc report_corners {stage} {
+  set report_dir $::env(REPORT_DIR)
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    puts [format "timing: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $corner $setup $total $hold]
+    report_checks -scenes $corner -path_delay max -group_path_count 20 -format full_clock_expanded \
+      -fields {slew cap fanout} > $report_dir/${stage}_setup_$corner.txt
+    report_checks -scenes $corner -path_delay min -group_path_count 20 -format full_clock_expanded \
+      > $report_dir/${stage}_hold_$corner.txt
+  }
+  report_clock_skew > $report_dir/${stage}_skew.txt
+  report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/${stage}_limits.txt
+  report_design_area > $report_dir/${stage}_area.txt
+}
+
+# Count the standard cells
+proc count_cells {stage} {
+  set cells 0
+  set physical 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP_PRE ENDCAP_POST} || [string match "DECAP*" [$master getName]] || [string match "FILLER*" [$master getName]]} {
+      incr physical
+    } else {
+      incr cells
+    }
+  }
+  puts "$stage: $cells cells, $physical taps and fillers"
+}
+
+# Stop on unconstrained timing endpoints, passing over idle inputs
+# Once its delay counts from a reference pin, an input port that drives nothing is listed as an unconstrained endpoint, so such ports are named and left out.
+proc check_tree_endpoints {} {
+  set idle {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+      lappend idle [$bterm getName]
+    }
+  }
+  with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
+  set faults {}
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name ne "" && ![string match "Warning:*" $name] && $name ni $idle} {
+      lappend faults $name
+    }
+  }
+  if {[llength $faults]} {
+    puts [join $faults \n]
+    error "unconstrained timing endpoints"
+  }
+  puts "check: every endpoint is constrained; [llength $idle] input ports drive nothing"
+}
