@@ -5,7 +5,7 @@ The block has three links: readout beats enter on the west edge, corrections
 leave on the east edge, and a register port on the north edge loads the
 configuration and reads status. The readout and correction links run on
 ``clk_core``; the register port runs on ``clk_cfg``. What the block computes is
-in the specification (:doc:`plan`); this page gives what you see at the ports
+in the specification (the *Halley-DEC decoder block specification*); this page gives what you see at the ports
 and registers, and the outcome wherever two requests meet.
 
 Ports
@@ -117,36 +117,36 @@ Registers
 Addresses are word addresses. Unmapped addresses ignore writes and read 0.
 Bits outside a field read 0, and writes to them are ignored.
 
-=============  =====================  ======  ==========  ======================
-Address        Name                   Access  Reset       Fields
-=============  =====================  ======  ==========  ======================
-0x0000         ``ID``                 RO      0x48440001
-0x0001         ``CTRL``               RW      0           [0] run
-0x0002         ``STATUS``             RO,     0           [0] overrun, [1]
-                                      W1C                 dropped, [2] framing
-                                      [2:0]               (sticky), [8]
-                                                          init_done, [9] running
-0x0003         ``FRAMING_COUNT``      RO      0           [15:0], saturating
-0x0004         ``DROP_COUNT``         RO      0           [15:0], saturating
-0x0005         ``OVERRUN_COUNT``      RO      0           [15:0], saturating
-0x0006         ``WINDOW_COUNT``       RO      0           [15:0], saturating
-0x0007         ``UPDATE_SIGNATURE``   RO      0           [31:0]
-0x0008         ``ROUND_UPDATE_MAX``   RO      0           [15:0] cycles
-0x0009         ``WINDOW_CYCLES_MAX``  RO      0           [15:0] cycles
-0x000A         ``WINDOW_WAIT_MAX``    RO      0           [15:0] cycles
-0x000B         ``ANCILLA_LATENCY_MAX``  RO    0           [7:0] cycles
-0x0010         ``TRANS_00``           RW      0           [11:0]
-0x0011         ``TRANS_01``           RW      442         [11:0]
-0x0012         ``TRANS_10``           RW      147         [11:0]
-0x0013         ``TRANS_11``           RW      7           [11:0]
-0x0014         ``THRESHOLD_ANCILLA``  RW      64          [11:0]
-0x0015         ``THRESHOLD_DATA``     RW      64          [11:0]
-0x0016         ``STEP_LIMIT``         RW      600         [9:0]
-0x0017         ``PEEL_RESERVE``       RW      64          [9:0]
-0x0018 + f     ``DATA_EVIDENCE_f``    RW      see below   [11:0] A0, [27:16] A1
-0x1000 + 2i    ``WEIGHT_i``           RW      0x22222222  weight word ``i``,
-+ h                                                       half ``h``
-=============  =====================  ======  ==========  ======================
+=============  =========================  ======  ==========  ======================
+Address        Name                       Access  Reset       Fields
+=============  =========================  ======  ==========  ======================
+0x0000         ``ID``                     RO      0x48440001
+0x0001         ``CTRL``                   RW      0           [0] run
+0x0002         ``STATUS``                 RO,     0           [0] overrun, [1]
+                                          W1C                 dropped, [2] framing
+                                          [2:0]               (sticky), [8]
+                                                              init_done, [9] running
+0x0003         ``FRAMING_COUNT``          RO      0           [15:0], saturating
+0x0004         ``DROP_COUNT``             RO      0           [15:0], saturating
+0x0005         ``OVERRUN_COUNT``          RO      0           [15:0], saturating
+0x0006         ``WINDOW_COUNT``           RO      0           [15:0], saturating
+0x0007         ``UPDATE_SIGNATURE``       RO      0           [31:0]
+0x0008         ``ROUND_UPDATE_MAX``       RO      0           [15:0] cycles
+0x0009         ``WINDOW_CYCLES_MAX``      RO      0           [15:0] cycles
+0x000A         ``WINDOW_WAIT_MAX``        RO      0           [15:0] cycles
+0x000B         ``ANCILLA_LATENCY_MAX``    RO      0           [7:0] cycles
+0x0010         ``TRANS_00``               RW      0           [11:0]
+0x0011         ``TRANS_01``               RW      442         [11:0]
+0x0012         ``TRANS_10``               RW      147         [11:0]
+0x0013         ``TRANS_11``               RW      7           [11:0]
+0x0014         ``THRESHOLD_ANCILLA``      RW      64          [11:0]
+0x0015         ``THRESHOLD_DATA``         RW      64          [11:0]
+0x0016         ``STEP_LIMIT``             RW      600         [9:0]
+0x0017         ``PEEL_RESERVE``           RW      64          [9:0]
+0x0018 + f     ``DATA_EVIDENCE_f``        RW      see below   [11:0] A0, [27:16] A1
+0x1000 + 2i    ``WEIGHT_i``               RW      0x22222222  weight word ``i``,
++ h                                                           half ``h``
+=============  =========================  ======  ==========  ======================
 
 ``DATA_EVIDENCE_f`` for flip counts 0 to 4 resets to (A0, A1) = (0, 192),
 (0, 64), (64, 0), (192, 0) and (320, 0).

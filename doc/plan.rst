@@ -13,7 +13,7 @@ Pauli-frame corrections leave on a 128-bit link.
 
 The block is built for ASAP7 at 1.0 GHz in the SS corner (0.63 V, 100 C), as
 one flat level named ``halley_dec``. Ports, registers and their protocols are
-in the interface description (:doc:`interface`). This document fixes what the
+in the interface description (the interface document, *Halley-DEC interface*). This document fixes what the
 block computes, bit by bit, and how it is laid out. The Python model under
 ``model/`` follows it exactly, and the testbench compares the RTL with the
 model on every correction beat and register read.
@@ -21,18 +21,18 @@ model on every correction beat and register read.
 Clocks, resets and modes
 ------------------------
 
-=================  ===========================  ==============================
-Item               Name                         Value
-=================  ===========================  ==============================
-Core clock         ``clk_core``                 1.000 ns in ``func``
-Register clock     ``clk_cfg``                  4.000 ns in ``func``,
-                                                asynchronous to ``clk_core``
-Resets             ``rst_core_n``, ``rst_cfg_n``  active low, each in its own
-                                                domain
-Modes              ``func``, ``shift``          both clocks 10.000 ns in
-                                                ``shift``
-Lane count         ``LANES``                    4 (4 to 6 allowed)
-=================  ===========================  ==============================
+=================  ==================================  ==============================
+Item               Name                                Value
+=================  ==================================  ==============================
+Core clock         ``clk_core``                        1.000 ns in ``func``
+Register clock     ``clk_cfg``                         4.000 ns in ``func``,
+                                                       asynchronous to ``clk_core``
+Resets             ``rst_core_n``, ``rst_cfg_n``       active low, each in its own
+                                                       domain
+Modes              ``func``, ``shift``                 both clocks 10.000 ns in
+                                                       ``shift``
+Lane count         ``LANES``                           4 (4 to 6 allowed)
+=================  ==================================  ==============================
 
 Every register has a synchronous reset taken from its domain's reset
 synchronizer, whose assertion and deassertion are both synchronized (three
@@ -85,23 +85,23 @@ into the round when its tag equals ``P`` and ``ro_last`` is set exactly when
 ``k = 19``. Anything else is a framing error, counted once in
 ``FRAMING_COUNT``, and the erroring beat is discarded:
 
-================================  ===========================================
-Case                              Action
-================================  ===========================================
-Tag ``T = P``, ``ro_last`` early  Close ``P`` invalid, expect ``P+1`` beat 0
-  (``k < 19``)
-Tag ``T = P``, ``k = 19`` without Close ``P`` invalid, discard beats up to and
-  ``ro_last``                     including the next ``ro_last``, then expect
-                                  ``P+1`` beat 0
-Tag ``T = P-1`` (an extra beat)   Discard this beat alone; nothing else changes
-Tag 12 to 15                      Treated as a bad beat of ``P``: close ``P``
-                                  invalid, then as for a wrong tag ``T = P``
-Any other tag ``T``               Close ``P``, ``P+1``, ... ``T`` invalid in
-                                  patch order; if the beat has ``ro_last``,
-                                  expect ``T+1`` beat 0, else discard beats up
-                                  to and including the next ``ro_last``, then
-                                  expect ``T+1`` beat 0
-================================  ===========================================
+==============================================  ============================================
+Case                                            Action
+==============================================  ============================================
+Tag ``T = P`` with ``ro_last`` before beat 19   Close ``P`` invalid, expect ``P+1`` beat 0
+Tag ``T = P`` at beat 19 without ``ro_last``    Close ``P`` invalid, discard beats up to and
+                                                including the next ``ro_last``, then expect
+                                                ``P+1`` beat 0
+Tag ``T = P-1`` (an extra beat)                 Discard this beat alone; nothing else
+                                                changes
+Tag 12 to 15                                    Treated as a bad beat of ``P``: close ``P``
+                                                invalid, then as for a wrong tag ``T = P``
+Any other tag ``T``                             Close ``P``, ``P+1``, ... ``T`` invalid in
+                                                patch order; if the beat has ``ro_last``,
+                                                expect ``T+1`` beat 0, else discard beats up
+                                                to and including the next ``ro_last``, then
+                                                expect ``T+1`` beat 0
+==============================================  ============================================
 
 Patch numbers wrap modulo 12. While discarding, beats are accepted at the port
 and dropped, and their tags are not checked. Updates already issued for a
@@ -544,8 +544,8 @@ Signal                            Meaning
 ``weight_request``, ``_write``,   weight word access to ``match_engine``;
 ``_address[7:0]``,                the request is held until
 ``_write_data[63:0]``             ``weight_done`` pulses
-``weight_done``,                  from ``match_engine``; read data valid with
-``weight_read_data[63:0]``        ``weight_done``
+``weight_done``,                  from ``match_engine``; read data valid
+``weight_read_data[63:0]``        with ``weight_done``
 ``front_init_done``,              from ``history_control`` with the lanes,
 ``engine_init_done``              and from ``match_engine``
 ``framing_error``                 pulse from ``readout_ingress``
@@ -585,16 +585,16 @@ south edge with the staging and loader logic at its pins, the node banks in
 the north-east with the find loop between them, the weight bank in the
 south-east beside the growth logic, and the correction pins on the east edge.
 
-============  ===================================  ==========================
-Macro         Place                                Orientation
-============  ===================================  ==========================
-L0, L2        flush with the south edge, west half  MY, pins east
-L1, L3        flush with the north edge, west half  MY, pins east
-H             flush with the south edge, centre     MY, pins east
-N0, N1        flush with the north edge, east       N0 MY and N1 R0, pins
-              half, 21.6 um apart                   facing each other
-W             flush with the south edge, east half  R0, pins west
-============  ===================================  ==========================
+============  ======================================  ==========================
+Macro         Place                                   Orientation
+============  ======================================  ==========================
+L0, L2        flush with the south edge, west half     MY, pins east
+L1, L3        flush with the north edge, west half     MY, pins east
+H             flush with the south edge, centre        MY, pins east
+N0, N1        flush with the north edge, east half,    N0 MY and N1 R0, pins
+              21.6 um apart                            facing each other
+W             flush with the south edge, east half     R0, pins west
+============  ======================================  ==========================
 
 Every macro keeps a 2.16 um halo and a 4.32 um soft keep-out along its pin
 edge, and the mouths of the channels of 25.92 um or less beside the history
