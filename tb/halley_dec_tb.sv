@@ -648,11 +648,12 @@ module halley_dec_tb;
       default: corr_ready = 1'b1;
     endcase
 
-    // Take the beat that the next edge transfers
-    held_pending = (corr_valid === 1'b1) && !corr_ready && !in_core_reset;
+    // Take the beat that the next edge transfers. Before the first reset has been released the outputs
+    // may hold any start state, so nothing is taken until then.
+    held_pending = checks_armed && (corr_valid === 1'b1) && !corr_ready && !in_core_reset;
     held_data = corr_data;
     held_last = corr_last;
-    if (corr_valid === 1'b1 && corr_ready) begin
+    if (checks_armed && corr_valid === 1'b1 && corr_ready) begin
       check_correction_beat(corr_data, corr_last);
       if (ready_mode == 3 && window_beat == 1) stall_pending = 1'b1;
     end
