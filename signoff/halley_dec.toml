@@ -77,3 +77,48 @@ reason = "scan flops are swapped after the floorplan and the chains are stitched
 # Power
 [power]
 workload = "test=workload"
+
+# Inputs read in part by design
+# Each ancilla's syndrome LLR fills the low byte of its 16-bit slot, and only its sign is read as the hard
+# syndrome bit (Specification, "Readout and rounds"): the low seven bits of each of the four slots are not read.
+[[allow]]
+what = "unread_input"
+names = ["ro_data[0]", "ro_data[1]", "ro_data[2]", "ro_data[3]", "ro_data[4]", "ro_data[5]", "ro_data[6]",
+         "ro_data[16]", "ro_data[17]", "ro_data[18]", "ro_data[19]", "ro_data[20]", "ro_data[21]", "ro_data[22]",
+         "ro_data[32]", "ro_data[33]", "ro_data[34]", "ro_data[35]", "ro_data[36]", "ro_data[37]", "ro_data[38]",
+         "ro_data[48]", "ro_data[49]", "ro_data[50]", "ro_data[51]", "ro_data[52]", "ro_data[53]", "ro_data[54]"]
+reason = "only the sign of each ancilla's syndrome LLR is read; its low seven bits are unused by design"
+
+# Crossings
+# The register port's handshake crosses by two-stage synchronizers in each direction; its address, write
+# data and read data are held stable while the handshake crosses and are taken on the synchronized edge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_port.port_reset", "u_config_port.request", "u_config_registers.done", "u_config_registers.port_reset_seen"]
+reason = "four-phase register-port handshake and the port-reset notice, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset_sync.stages"]
+modes = ["func"]
+reason = "register-port reset, asserted and released through its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stages"]
+modes = ["func"]
+reason = "core reset, asserted and released through its three-stage reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_port.request_write_data", "u_config_port.request_write", "u_config_port.request_address"]
+to = ["u_config_registers.access_write_data", "u_config_registers.access_write", "u_config_registers.access_address"]
+reason = "request fields held by the port from cfg_req until the acknowledge, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_registers.read_data"]
+to = ["u_config_port.cfg_rdata"]
+reason = "read data held from the access until the next request, taken on the synchronized done"
