@@ -48,3 +48,10 @@ The records:
 - ``06_clock_trees.rst``: runs 9 and 10, the SRAM clocks and the first trees.
 - ``07_routing.rst``: runs 11 to 14, overflow, the core clock pins, the hold
   buffers on the scan chains and the sign-off checks of the routed block.
+- ``08_first_signoff.rst``: the first whole sign-off run, on run 14.
+- ``09_second_signoff.rst``: the second whole sign-off run, on run 14 rebuilt
+  with the bench and sign-off entries of its own commit, the gate-level
+  start state and the core reset crossing.
+- ``signoff.csv``: the main figures of the second whole sign-off run, written
+  by ``signoff run --record``; the sign-off's record check compares later
+  runs with it.
