@@ -560,8 +560,8 @@ Signal                            Meaning
 ``update_result[LANES][24:0]``    ``{flag, L1', L0'}``
 ``round_span_valid``, ``[15:0]``  per round, from ``update_scheduler``
 ``latency_valid``, ``[7:0]``      per ancilla, from the lanes
-``window_cycles_valid``,          per window, from ``match_engine``
-``window_wait_valid``, ``[15:0]``
+``window_cycles_valid``,          per window, from ``match_engine``;
+``window_wait_valid``,            each with a ``[15:0]`` figure
 ================================  ==========================================
 
 Floorplan

@@ -6,8 +6,8 @@ standard cells. The first synthesis of the full RTL, at the SS corner with RVT
 and LVT cells, registers kept by name and effort ``high``, counted:
 
 =====  ================  =========  ===============  ==========================
-Lanes  Synthesized cells Registers  Area um2 (with   Placed standard cells
-                                    SRAMs)
+Lanes  Synthesized       Registers  Area um2 (with   Placed standard cells
+       cells                        SRAMs)
 =====  ================  =========  ===============  ==========================
 4      64,133            15,857     18,646           70,230 (run 7)
 5      69,436            16,861     20,060           not placed

@@ -62,7 +62,7 @@ Hold WNS after repair there, FF (ps)        15.0        15.0        15.0        
 Antenna violations                          0           0           0           0
 Router violations                           8           0           0           0
 Extracted setup WNS / TNS, SS (ps)          --          --          29.9 / 0    31.2 / 0
-Extracted hold WNS, SS / FF (ps)            --          --          36.2 / 11.6 36.6 / 11.6
+Extracted hold WNS, SS / FF (ps)            --          --          36.2/11.6   36.6/11.6
 Cells without taps and fillers              81,702      80,473      81,799      84,048
 ==========================================  ==========  ==========  ==========  ==========
 
