@@ -41,7 +41,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 report_cts -out_file $::env(REPORT_DIR)/cts_trees.txt
 
 # Give each SRAM a clock buffer beside its pin, fed where the nearest register's leaf buffer is fed
-# The SRAM clock pin loads a leaf as much as forty registers do, so it gets a buffer of the leaf's size and arrives with the registers.
+# The SRAM clock pin loads 25 fF, as much as fifty register clock pins, so it takes the strongest tree buffer. With the leaf's own size (BUFx8) the SRAM pins arrived 12 to 32 ps after the registers at SS.
+set sram_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
 set sram_buffers 0
 dict for {name root} $sram_clocks {
   set sram [$block findInst $name]
@@ -64,7 +65,7 @@ dict for {name root} $sram_clocks {
   set feed [[$leaf_buffer findITerm A] getNet]
 
   incr sram_buffers
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_buffers]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$sram_buffers]
   set net [odb::dbNet_create $block clknet_sram_$sram_buffers]
   $net setSigType CLOCK
   set box [$sram getBBox]
