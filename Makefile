@@ -204,7 +204,8 @@ ci:
 	@bash flow/ci_steps.sh
 
 # Project checks beside sign-off
-.PHONY: own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad targets targets-bad clock-tree clock-tree-bad
+.PHONY: own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
+  node-address node-address-bad layout-checks
 CHECKS_DIR = $(BUILD_DIR)/checks
 CHECK_THREADS ?= 4
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
@@ -282,19 +283,45 @@ clock-tree-bad:
 	  echo "the clock check passed a clock without a tree"; exit 1; fi
 	@grep "FAIL: no clock tree in the given database" $(CHECKS_DIR)/clock_tree_bad.log
 
-# Every project check that runs on the placed design
-# The clock check waits for a design with clock trees, so it stays out until the flow's clock tree stage lands.
+# Setup at SS, hold at FF and no hold cell on the node banks' address paths
+NODE_ADDRESS_DEF ?= $(BUILD_DIR)/6_final.def
+NODE_ADDRESS_SPEF ?= $(BUILD_DIR)/6_final.spef
+node_address_run = STAGE_INPUT=$(NODE_ADDRESS_DEF) CHECK_SPEF=$(NODE_ADDRESS_SPEF) CHECK_CORNER=$(1) CHECK_LIBS='$(2)' \
+  CHECK_LEFS='$(CHECK_LEFS)' MODE_SDC=constraints/func.sdc $(PNR_RUN) signoff/checks/node_address.tcl > $(CHECKS_DIR)/node_address_$(1).log 2>&1 || status=1; \
+  grep '^node-address:' $(CHECKS_DIR)/node_address_$(1).log || { echo "node-address: FAIL: the $(1) run printed nothing of its own"; status=1; };
+
+node-address:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== node-address: $(NODE_ADDRESS_DEF)"
+	@status=0; $(call node_address_run,slow,$(CHECK_SLOW_LIBS)) $(call node_address_run,fast,$(CHECK_FAST_LIBS)) exit $$status
+
+# The address check must fail on a hold buffer between the select and a pin
+node-address-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== node-address-bad: tests/cases/node_address_hold_buffer must fail"
+	@if $(MAKE) --no-print-directory node-address NODE_ADDRESS_DEF=tests/cases/node_address_hold_buffer/routed.def \
+	  NODE_ADDRESS_SPEF= > $(CHECKS_DIR)/node_address_bad.log 2>&1; then \
+	  echo "the address check passed a hold buffer on an address path"; exit 1; fi
+	@grep "FAIL: hold1 (BUFx2_ASAP7_75t_R) is a hold cell between the address select" $(CHECKS_DIR)/node_address_bad.log
+
+# Project checks on the placed design and on the layout
 OWN_CHECKS ?= scan-sim xprop targets
 own-checks: $(BUILD_DIR)/3_place.def
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -o $(BUILD_DIR)/3_place.def $$check || failed="$$failed $$check"; done; \
-	  echo "own-checks: clock-tree left out, since the placed design has no clock tree"; \
 	  if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	  echo "own-checks: PASS: $(OWN_CHECKS)"
 
+LAYOUT_CHECKS ?= clock-tree node-address
+layout-checks: $(BUILD_DIR)/6_final.def
+	@failed=""; for check in $(LAYOUT_CHECKS); do \
+	  $(MAKE) --no-print-directory -o $(BUILD_DIR)/6_final.def $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "layout-checks: FAIL:$$failed"; exit 1; fi; \
+	  echo "layout-checks: PASS: $(LAYOUT_CHECKS)"
+
 # Every project check on its bad case
 own-checks-bad:
-	@failed=""; for check in scan-sim-bad xprop-bad targets-bad clock-tree-bad; do \
+	@failed=""; for check in scan-sim-bad xprop-bad targets-bad clock-tree-bad node-address-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own-checks-bad: FAIL:$$failed"; exit 1; fi; \
 	  echo "own-checks-bad: PASS: every check failed on its bad case"
