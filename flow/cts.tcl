@@ -89,6 +89,7 @@ report_corners cts_built
 
 # Repair setup at the slow corner and hold at both
 protect_node_addresses
+protect_ports
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -2,11 +2,13 @@
 
 source flow/read_design.tcl
 source flow/checks.tcl
+source flow/timing.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # Buffer every port
 buffer_ports
+protect_ports
 
 # Repair slew, capacitance and fan-out
 # This also builds the buffer tree of scan_en, which reaches every scan flop.

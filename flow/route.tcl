@@ -7,6 +7,7 @@ source flow/checks.tcl
 source flow/timing.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 protect_node_addresses
+protect_ports
 
 # Route globally
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment

@@ -18,6 +18,29 @@ proc protect_node_addresses {} {
   puts "timing: $count address nets of the node banks are kept out of repair"
 }
 
+# Keep the port nets and the reset bypass out of repair
+# Each data port meets only its own buffer, and repair would otherwise rebuffer a reset port's net or remap the
+# bypass cell of a reset synchronizer, which leaves the port feeding logic directly.
+proc protect_ports {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      incr count
+    }
+  }
+  set bypasses 0
+  foreach inst [$block getInsts] {
+    if {[string match "*reset_sync.u_bypass" [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr bypasses
+    }
+  }
+  puts "timing: $count port nets and $bypasses reset bypass cells are kept out of repair"
+}
+
 # Report setup and hold at each corner
 proc report_corners {stage} {
   set report_dir $::env(REPORT_DIR)
