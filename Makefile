@@ -8,7 +8,7 @@ THREADS ?= 4
 SYNTH_LANES ?=
 export SYNTH_LANES
 
-.PHONY: all synth floorplan place cts route final routed-image check-floorplan check-floorplan-bad equiv early image ci-flow ci model-tests cases cases-check function bench FORCE
+.PHONY: all synth floorplan place cts route final power-sources routed-image check-floorplan check-floorplan-bad equiv early image ci-flow ci model-tests cases cases-check function bench FORCE
 all: final
 
 # Sources
@@ -136,7 +136,17 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/merge_gds.py
 	  --allow-empty 'fakeram*' --out $@ > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	@grep '^merge:' $(LOG_DIR)/gds.log
 
-final: $(BUILD_DIR)/6_final.gds
+# Feed points of the static IR analysis at the bump sites
+# The sign-off configuration reads the committed copy, and its rebuilt check compares the two.
+$(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/6_final.def flow/power_sources.py
+	@echo "== power-sources: flow/power_sources.py"
+	@python3 flow/power_sources.py --def $< --out $@ > $(LOG_DIR)/power_sources.log 2>&1 || { tail -5 $(LOG_DIR)/power_sources.log; exit 1; }
+	@grep 'fed at' $(LOG_DIR)/power_sources.log
+
+power-sources: $(BUILD_DIR)/power_sources.toml
+	cp $< signoff/power_sources.toml
+
+final: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/power_sources.toml
 
 # Picture of the routed design
 doc/images/routed.png: $(BUILD_DIR)/6_final.def flow/image_routed.tcl flow/shrink_png.py

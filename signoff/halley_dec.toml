@@ -1,5 +1,5 @@
 # Halley-DEC sign-off configuration
-include = "signoff/halley_dec.limits.toml"
+include = ["signoff/halley_dec.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -77,6 +77,11 @@ reason = "scan flops are swapped after the floorplan and the chains are stitched
 # Power
 [power]
 workload = "test=workload"
+
+# Bump-site feed points, written by flow/power_sources.py (make power-sources)
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/halley_dec/power_sources.toml"
 
 # Inputs read in part by design
 # Each ancilla's syndrome LLR fills the low byte of its 16-bit slot, and only its sign is read as the hard

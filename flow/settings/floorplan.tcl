@@ -34,12 +34,13 @@ set pin_corner_keepout 4.32
 
 # Power grid
 # Each strap is width, spacing, pitch and offset in um. The vias from M6 to M7 and from M8 to M9 take wider cut pitches, since the default pitch breaks the kit's via spacing there.
+# The M9 pitch is half the 50 um bump pitch, so that every bump pad of either rail stands over a strap of its own rail.
 set rail_width 0.018
 set strap_m5 {0.12 0.072 2.16 1.08}
 set strap_m6 {0.288 0.096 4.32 1.08}
 set strap_m7 {0.544 0.128 10.8 2.16}
 set strap_m8 {1.6 1.0 21.6 4.32}
-set strap_m9 {1.6 1.0 21.6 4.32}
+set strap_m9 {1.6 1.0 25.0 4.32}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
