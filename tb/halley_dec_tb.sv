@@ -37,6 +37,9 @@ module halley_dec_tb;
   localparam logic [7:0] OP_NOTE_END         = 8'h1C;
   localparam logic [7:0] OP_WATCHDOG         = 8'h1D;
   localparam logic [7:0] OP_TEST_MODE_RESET  = 8'h1E;
+  localparam logic [7:0] OP_TEST_MODE        = 8'h1F;
+  localparam logic [7:0] OP_CFG_RESET_HELD   = 8'h20;
+  localparam logic [7:0] OP_EXPECT_KEPT      = 8'h21;
 
   // Register addresses
   localparam logic [15:0] ADDR_CTRL         = 16'h0001;
@@ -47,7 +50,7 @@ module halley_dec_tb;
 
   // Memory depths
   localparam int PROGRAM_DEPTH = 4096;
-  localparam int BEAT_DEPTH = 16384;
+  localparam int BEAT_DEPTH = 32768;
   localparam int WINDOW_DEPTH = 4096;
   localparam int WINDOW_STRIDE = 8;
 
@@ -56,6 +59,7 @@ module halley_dec_tb;
   localparam int CFG_RESET_GRACE = 4;
   localparam int CFG_TIMEOUT = 4000;
   localparam int INIT_POLLS = 200;
+  localparam int KEEP_SLACK = 4;
 
   // Clocks and period
   real period_ns = 1.0;
@@ -179,6 +183,9 @@ module halley_dec_tb;
   bit          sequence_seen [12];
   logic [15:0] last_sequence [12];
   logic [15:0] lost_run [12];
+  bit          keep_required [WINDOW_DEPTH / WINDOW_STRIDE];
+  int          keep_ahead [WINDOW_DEPTH / WINDOW_STRIDE];
+  int          keep_deadline_beat [WINDOW_DEPTH / WINDOW_STRIDE];
   longint      window_header_time [WINDOW_DEPTH / WINDOW_STRIDE];
   longint      window_last_time [WINDOW_DEPTH / WINDOW_STRIDE];
   logic [127:0] held_data = '0;
@@ -441,8 +448,14 @@ module halley_dec_tb;
     core_reset_edges = 0;
     in_core_reset = 1'b1;
     run_since_reset = 1'b0;
-    report($sformatf("[%0d] core reset asserted at beat %0d", core_cycle, beat_next));
-    repeat (low_cycles) core_tick();
+    report($sformatf("[%0d] core reset asserted at beat %0d%s", core_cycle, beat_next, test_mode ? " in test mode" : ""));
+
+    // In test mode the reset pin reaches the registers directly, so the outputs drop at the first edge
+    repeat (low_cycles) begin
+      core_tick();
+      if (test_mode === 1'b1 && (ro_ready !== 1'b0 || corr_valid !== 1'b0))
+        fail("ro_ready or corr_valid is not low one edge after a core reset in test mode");
+    end
     #(period_ns * 0.2);
     rst_core_n = 1'b1;
     in_core_reset = 1'b0;
@@ -493,6 +506,50 @@ module halley_dec_tb;
     report($sformatf("[%0d] test_mode lowered", core_cycle));
   endtask
 
+  // Pulse the register-port reset while a read holds its acknowledge
+  task automatic cfg_reset_held_ack(input int low_cycles, input logic [15:0] address, input logic [31:0] expected);
+    int cycles;
+    cfg_busy = 1'b1;
+    cfg_tick();
+    cfg_addr  = address;
+    cfg_we    = 1'b0;
+    cfg_wdata = 32'h0;
+    cfg_req   = 1'b1;
+    cycles = 0;
+    do begin
+      cfg_tick();
+      cycles++;
+    end while (cfg_ack !== 1'b1 && cycles < CFG_TIMEOUT);
+    if (cycles >= CFG_TIMEOUT) fail($sformatf("register access to 0x%04h got no acknowledge", address));
+    if (cfg_rdata !== expected)
+      fail($sformatf("register 0x%04h read 0x%08h, expected 0x%08h", address, cfg_rdata, expected));
+
+    // Keep cfg_req high and reset the port under the raised acknowledge
+    cfg_tick();
+    if (cfg_ack !== 1'b1) fail("cfg_ack fell while cfg_req was still high");
+    rst_cfg_n = 1'b0;
+    cfg_reset_edges = 0;
+    in_cfg_reset = 1'b1;
+    report($sformatf("[%0d] register-port reset asserted for %0d cycles under the acknowledge of 0x%04h%s", core_cycle,
+             low_cycles, address, test_mode ? " in test mode" : ""));
+    repeat (low_cycles) begin
+      cfg_tick();
+      if (test_mode === 1'b1 && cfg_ack !== 1'b0)
+        fail("cfg_ack is not low one edge after a register-port reset in test mode");
+    end
+    rst_cfg_n = 1'b1;
+    in_cfg_reset = 1'b0;
+
+    // The port must wait for cfg_req to fall before it takes a request again
+    repeat (8) begin
+      cfg_tick();
+      if (cfg_ack !== 1'b0) fail("cfg_ack is high after the register-port reset while the old request is still held");
+    end
+    cfg_req = 1'b0;
+    cfg_busy = 1'b0;
+    report($sformatf("[%0d] register-port reset released, old request dropped", core_cycle));
+  endtask
+
   // Assert a core reset while a register access waits for its acknowledge
   task automatic core_reset_in_access(input int low_cycles, input int next_beat, input logic [31:0] access,
                                       input logic [31:0] data);
@@ -532,6 +589,18 @@ module halley_dec_tb;
 
   // Correction link
 
+  // Tell whether a window had a free node bank before its patch closed round R + 5. The window two ahead of it
+  // has left the block by its last beat, so only the window one ahead can still hold a bank, and the patch closes
+  // that round no earlier than its last beat of the round.
+  function automatic bit loading_began(input int window);
+    int ahead;
+    int beat;
+    ahead = keep_ahead[window];
+    beat = keep_deadline_beat[window];
+    if (beat >= beat_next || window_last_time[ahead] <= 0) return 1'b0;
+    return window_last_time[ahead] + KEEP_SLACK <= beat_time[beat];
+  endfunction
+
   // Check one accepted correction beat against the expected windows
   function automatic void check_correction_beat(input logic [127:0] data, input logic last);
     logic [127:0] expected;
@@ -550,6 +619,9 @@ module halley_dec_tb;
       // Skip the windows that a full queue lost, which leave a gap in their patch's sequence numbers
       while (allow_drops && header[23:0] !== data[23:0] && window_index < segment_base + segment_count - 1) begin
         patch = header[3:0];
+        if (keep_required[window_index] && loading_began(window_index))
+          fail($sformatf("window %0d (patch %0d, sequence %0d) was lost, but a node bank was free for it before it could be dropped",
+                         window_index, patch, header[23:8]));
         dropped_last[patch] = 1'b1;
         lost_run[patch]++;
         segment_lost++;
@@ -570,6 +642,18 @@ module halley_dec_tb;
       lost_run[patch] = '0;
       window_header_time[window_index] = core_cycle + 1;
       window_header = data;
+      if (allow_drops && keep_required[window_index]) begin
+        if (!loading_began(window_index))
+          fail($sformatf("window %0d cannot be judged: window %0d left after its patch's last beat of round R + 5",
+                         window_index, keep_ahead[window_index]));
+        else if (data[41] === 1'b1)
+          fail($sformatf("window %0d arrived marked dropped, but a node bank was free for it before its patch closed round R + 5",
+                         window_index));
+        else
+          report($sformatf("[%0d] window %0d loads in time: window %0d left at %0d, its patch's last beat of round R + 5 at %0d",
+                   core_cycle, window_index, keep_ahead[window_index], window_last_time[keep_ahead[window_index]],
+                   beat_time[keep_deadline_beat[window_index]]));
+      end
       if (allow_drops && data[41] === 1'b1) window_mode = 2;
       else if (dropped_last[patch]) window_mode = 1;
       else window_mode = 0;
@@ -910,6 +994,17 @@ module halley_dec_tb;
         OP_NOTE_END: add_note(command[119:0], 1'b1);
         OP_WATCHDOG: watchdog_cycles = longint'(b);
         OP_TEST_MODE_RESET: test_mode_reset(int'(a));
+        OP_TEST_MODE: begin
+          core_tick();
+          test_mode = a[0];
+          report($sformatf("[%0d] test_mode %s", core_cycle, a[0] ? "raised" : "lowered"));
+        end
+        OP_CFG_RESET_HELD: cfg_reset_held_ack(int'(a), b[15:0], c);
+        OP_EXPECT_KEPT: begin
+          keep_required[int'(b)] = 1'b1;
+          keep_ahead[int'(b)] = int'(c);
+          keep_deadline_beat[int'(b)] = int'(d);
+        end
         default: fail($sformatf("unknown opcode 0x%02h at program line %0d", opcode, pc));
       endcase
     end
