@@ -16,7 +16,25 @@ module reset_sync #(
     stages <= {stages[STAGES-2:0], rst_n};
   end
 
-  // Bypass the synchronizer in test so that the reset is controllable
-  assign rst = test_mode ? ~rst_n : ~stages[STAGES-1];
+  // Bypass the synchronizer in test so that the reset is controllable.
+  // The select is one kit AND-OR cell, kept whole by synthesis, so that in
+  // functional mode (test_mode low) the reset port reaches the registers
+  // only through the synchronizer: a plain multiplexer is mapped with a
+  // consensus term (rst_n & stages) that leaves the port structurally
+  // connected past the synchronizer.
+  logic test_mode_n;
+  logic rst_n_selected;
+
+  assign test_mode_n = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (test_mode_n),
+    .B2 (stages[STAGES-1]),
+    .Y  (rst_n_selected)
+  );
+
+  assign rst = ~rst_n_selected;
 
 endmodule
