@@ -569,15 +569,16 @@ Floorplan
 
 The outline is a rectangle of aspect 3:2, wider than tall, sized for 56%
 starting utilization: standard-cell area after synthesis and the scan swap,
-plus the SRAM area, over the core. The first full synthesis at four lanes gave
-10,858 um2 of cells after the scan swap, and the eight SRAMs take 9,113 um2
-(five 256x64 at 702 um2, two 256x128 at 1,404 um2 and one 256x256 at
-2,793 um2), so the core needs 19,971 / 0.56 = 35,662 um2. At 3:2 that is
-231.3 x 154.2 um. The flow rounds the height to whole 2.16 um steps (the least
-common multiple of the 0.27 um row height and the 0.144 um M4 pitch) and keeps
-the area, which gives a core of 232.63 x 153.36 um
-in a die 2.16 um larger on each side. The outline is fixed when the RTL is
-frozen; until then every run sizes it from its own netlist.
+plus the SRAM area, over the core. The frozen RTL gives 11,038 um2 of cells
+after the scan swap, and the eight SRAMs take 9,113 um2 (five 256x64 at
+702 um2, two 256x128 at 1,404 um2 and one 256x256 at 2,793 um2), so the core
+needs 20,151 / 0.56 = 35,984 um2. At 3:2 that is 232.3 x 154.9 um. The flow
+rounds the height to whole 2.16 um steps (the least common multiple of the
+0.27 um row height and the 0.144 um M4 pitch) and the width to 0.216 um, and
+keeps the area, which gives a core of 231.34 x 155.52 um in a die of
+235.66 x 159.84 um, 2.16 um larger on each side. The RTL is frozen, and this
+outline is held in the floorplan settings, so later netlists keep it. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 Data flow west to east. The readout pins are on the west edge, the posterior
 banks in the west half beside the lanes, the history bank at the centre of the
@@ -628,7 +629,7 @@ uncertainty, and the loop logic is budgeted at 500 ps. The address pins need
 
 Flops are swapped for scan flops after the floorplan and stitched by location
 after a first global placement into sixteen chains: fifteen on ``clk_core``
-of 1,050 or 1,051 flops and one on ``clk_cfg`` of 90. The synchronizers'
+of 1,085 or 1,086 flops and one on ``clk_cfg`` of 90. The synchronizers'
 stages ahead of the last stay out of the chains, and ``scan_en`` has its own
 buffer tree.
 
@@ -638,9 +639,19 @@ Power grid and layers
 Signals use M2 to M7 and the clocks M4 to M7. M1 and M2 carry the rails, M5
 and M6 carry straps that also reach the SRAMs' M4 power pins, M7 carries
 0.544 um straps every 10.8 um, and M8 and M9 carry a mesh of 1.6 um straps
-every 21.6 um whose M9 straps are the block's power pins. The vias from M6 to
-M7 and from M8 to M9 use wider cut pitches (0.078 and 0.114 um), because the
-default pitch breaks the kit's via spacing there. The SRAMs draw about
-0.8 W/mm2 over the core before any logic (29 mW over 0.0357 mm2), and the grid
-is sized for about 1.5 W/mm2 with the logic, and the static drop is analysed with feed points on
-M9 at a 50 um bump pitch for each rail.
+whose M9 straps are the block's power pins. The M8 straps repeat every
+21.6 um for each rail. The M9 straps repeat every 25 um, half the bump pitch,
+so that every bump pad stands over a strap of its own rail. The vias from M6
+to M7 and from M8 to M9 use wider cut pitches (0.078 and 0.114 um), because
+the default pitch breaks the kit's via spacing there.
+
+The SRAMs draw about 0.8 W/mm2 over the core before any logic (29 mW over
+0.036 mm2), and the grid is sized for about 1.5 W/mm2 with the logic. The
+static drop is analysed with the bump array that the controller chip places
+over the block: 16 um pads on a 50 um pitch for each rail, VSS and VDD
+alternating every 25 um along rows 50 um apart. The rows are centred on the
+die, so that one row crosses each pair of posterior banks, and the first VSS
+column stands over the first VSS strap. Each pad feeds its rail at five
+points on the strap under it. A pad with no strap of its rail under it, as
+at the east edge, feeds nothing. ``flow/power_sources.py`` writes these
+points from the final layout into ``signoff/power_sources.toml``.

@@ -8,8 +8,9 @@ set core_margin 2.16
 set core_step 2.16
 set width_step 0.216
 set site asap7sc7p5t
-# Give the core as {width height} in um to hold the outline once the RTL is frozen.
-set core_size {}
+# Hold the outline of the frozen RTL
+# These are the sizes that 56% utilization gave for the frozen netlist (11,038.2 um2 of cells after the scan swap and 9,113.2 um2 of SRAMs), so later netlists keep the floorplan.
+set core_size {231.336 155.52}
 
 # Scan swap
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
