@@ -105,16 +105,21 @@ that covers it. Runs are named as in the testbench's table
      - The SRAMs draw about 1.1 W/mm2 before any logic, near the static
        drop limit with the stock grid
      - medium
-     - M7 straps, wide M8 and M9 straps, feed points on M9 at the bump sites
-     - Static IR on each rail in the whole sign-off run (after routing)
+     - M7 straps, wide M8 and M9 straps, M9 at half the bump pitch so that
+       every bump pad stands over a strap of its rail, feed points under
+       the pads
+     - Static IR on each rail with the workload's activity and feed points
+       at the bump sites, in the third whole sign-off run
+       (``runs/10_third_signoff.rst``)
    * - R12
      - Hold buffers after the find loop's address select cost 140 to 180 ps
        of its 675 ps
      - medium
      - Hold delay on register inputs ahead of the select; loop logic budgeted
        at 500 ps
-     - Setup at SS and hold at FF on the node banks' address pins in the
-       whole sign-off run (after the clock tree)
+     - ``node-address`` on the final layout (``tests/README.rst``): no hold
+       cell between the address select and the pins, setup at SS and hold
+       at FF at the 16 pins, and the third whole sign-off run's timing
    * - R13
      - A union or compression write built from an older copy of an
        eight-record word undoes a union made since

@@ -32,6 +32,13 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
 12   core clock pins on track    routing     29.8    0.0        15.0     18 / 0    0      not kept
 13   newer RTL                   final       29.9    0.0        11.6     91 / 0    0      not kept
 14   newer RTL                   final       31.2    0.0        11.6     76 / 0    0      22069 (61%)
+15   reset bypass from a kit     final       17.2    0.0        12.6     26 / 0    0      not kept
+     cell (frozen RTL)
+16   BUFx12f at the SRAM clock   final       30.1    0.0        13.5     25 / 0    0      not kept
+     pins, outline held
+17   M9 at a 25 um pitch         final       29.9    0.0        13.5     25 / 0    0      not kept
+18   port nets and bypass cells  final       28.3    0.0        10.6     59 / 0    0      21769 (61%)
+     kept out of repair
 ===  ==========================  ==========  ======  =========  =======  ========  =====  ===============
 
 The records:
@@ -52,6 +59,8 @@ The records:
 - ``09_second_signoff.rst``: the second whole sign-off run, on run 14 rebuilt
   with the bench and sign-off entries of its own commit, the gate-level
   start state and the core reset crossing.
-- ``signoff.csv``: the main figures of the second whole sign-off run, written
+- ``10_third_signoff.rst``: runs 15 to 18 on the frozen RTL, the static IR
+  drop at the bump sites, and the third whole sign-off run, on run 18.
+- ``signoff.csv``: the main figures of the third whole sign-off run, written
   by ``signoff run --record``; the sign-off's record check compares later
   runs with it.
