@@ -77,3 +77,13 @@ max = 660
 [[goal]]
 figure = "bench_ancilla_latency_cycles"
 max = 9
+
+# A window that ends at the step limit or a list limit has not finished; the workload run prints FIGURE window_overruns
+[[goal]]
+figure = "bench_window_overruns"
+max = 0
+
+# Outline fixed at RTL freeze: a 3:2 die at 56% starting utilization of the frozen netlist (20,151 um2 of cells after the scan swap and SRAMs) is about 237.7 x 158.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 37700
