@@ -411,6 +411,135 @@ bits become the next carry bits. ``STEP_LIMIT`` (600 after reset) and
 ``PEEL_RESERVE`` (64) are registers, so a window's service stays below 660
 cycles with room for the engine's fixed overheads.
 
+Revised matching engine
+-----------------------
+
+The engine above keeps each cluster's root, parity and radius in the node
+bank, so every growth visit starts with a find that walks the links one read
+at a time. At the workload's error rates its windows need 1,140 steps on
+average with every limit lifted, and 68% of them end at the step limit. The
+step profile (``model/profile_steps.py`` over 10,000 windows, recorded in
+``runs/13_step_profile.rst``) puts 36% of the steps in those finds, 35% in
+the radius writes and edge reads of odd clusters' members, most of whose
+edges were decided before, and 17% in joins. The revised engine below moves
+the cluster state into the member table's registers, skips every member
+that cannot change anything, and takes the steps that touch only the table
+several at a time. It decodes the same windows with the same loading, and
+it replaces the engine above once its RTL agrees with the model
+(``model/revised_engine.py``). Until then the RTL and the testbench use the
+engine above.
+
+Node record. Node ``n``'s record holds ``member + 1`` in bits ``[7:0]``, or 0
+for a node outside every cluster, and zeros above. The loader writes the
+records as before, with defect ``j`` of the list (in node order) holding
+``j + 1``.
+
+Member table (registers, 128 entries, index order is join order):
+
+===========  ======  ========================================================
+Field        Bits    Meaning
+===========  ======  ========================================================
+node         11      the member's node
+parent       8       tree parent: a member index, ``NONE`` or ``BOUND``
+code         3       edge code from the member to its tree parent
+defect       1       the member is a listed defect
+cluster      7       the cluster's number: the lowest member index in it
+radius       4       0 to 15, saturating
+wake         5       the radius at which the member's edges are read again
+settled      6       one bit per edge code: the edge is decided, or the node
+                     has no edge of that code
+odd, bound   2       at entry ``k``, the state of cluster ``k``
+===========  ======  ========================================================
+
+A member is *active* when its cluster is odd and not joined to ``B``. A
+cluster's state is read at the entry of its number, and a join relabels
+every member of the higher-numbered cluster in one cycle. Every step below
+costs one cycle, and ``W`` counts them from the engine taking the bank.
+
+Start. The listed defects enter the table four a step, each as its own odd
+cluster with radius 0.
+
+Checking an edge. Member ``v`` checks edge ``(v, code)`` with weight ``w``
+(1 step: the read of the far end ``u``, with the weight from the weight
+bank; for ``u = B`` only the weight). Outcomes, with ``r`` the radii:
+
+* ``u = B``: if ``v``'s cluster is joined to ``B`` the edge is settled. Else,
+  if ``r(v) >= w``, the edge is settled and ``v``'s tree is re-rooted at
+  ``v`` and hung from ``B``, and the cluster is joined to ``B``. Else the
+  edge waits for radius ``w``.
+* ``u`` outside every cluster: if ``r(v) >= w``, ``u`` is appended with tree
+  parent ``v``, the edge's code seen from ``u``, ``v``'s cluster and radius 0,
+  and its record is written (1 step). Both ends of the edge are settled. If
+  the table is full, the window is marked overrun and growth ends. Else the
+  edge waits for radius ``w``.
+* ``u`` in ``v``'s cluster: both ends are settled.
+* ``u`` in another cluster, with ``g = w - r(v) - r(u)``: if ``g <= 0``, both
+  ends are settled and the clusters are joined. Else the edge waits for
+  radius ``r(v) + ceil(g / 2)`` if ``u`` is active, or ``r(v) + g`` if not.
+
+Joining ``v`` to a member ``u`` of another cluster: if ``u``'s cluster is
+joined to ``B``, ``v``'s tree is re-rooted at ``v`` and hung from ``u``; else
+``u``'s tree is re-rooted at ``u`` and hung from ``v``. Re-rooting walks from
+the member to its tree root and reverses each tree edge, two members a step,
+so a walk over ``L`` members (the start included) costs ``ceil(L / 2)``
+steps. The joined cluster takes the lower number, its parity is the
+exclusive or of the two, and it is joined to ``B`` if either was.
+
+Erasures. Before each listed edge ``(a, code)``, if
+``W + PEEL_RESERVE + 3 > STEP_LIMIT`` the window is marked overrun and the
+rest of the edges and all growth are skipped. Node ``a`` is read (1 step).
+If it is outside every cluster it is appended as an even cluster of its own
+and its record is written (1 step); if the table is full, the window is
+marked overrun and growth is skipped. Then the edge is checked with weight 0
+(1 step and its outcome).
+
+Growth. Iterations repeat while any member is active:
+
+1. If ``W + PEEL_RESERVE + 3 > STEP_LIMIT``, mark overrun and end growth.
+2. Every active member's radius rises by one, saturating at 15 (1 step).
+3. The members present at this point are taken in index order. A member is
+   visited when it is still active, has an edge that is not settled, and
+   its radius is at least its wake radius; any other member costs nothing.
+   Before each visit the check of step 1 is made again.
+4. A visit costs 1 step and then checks the member's edges that are not
+   settled, in increasing code order. Its wake radius becomes the lowest
+   radius for which one of the checked edges waits (16 when none waits).
+   If a check leaves the member inactive, the visit ends there, its wake
+   radius becomes 0, and the check of its next unsettled edge, already
+   issued, costs 1 step with no outcome.
+
+Peeling. Each member with its defect bit set, in index order, walks its tree
+from itself to the tree root and toggles every edge on the way, the edge to
+``B`` included, two edges a step. Before each step, if ``W + 3 > STEP_LIMIT``
+the window is marked overrun and peeling ends. Toggling is as for the engine
+above.
+
+Output. Three beats (3 steps), as above.
+
+The step limit stays as a guard, with the same registers and reset values.
+A window that reaches it is emitted with the overrun mark within 660 cycles,
+as before.
+
+Pipeline. The check loop reads the node bank once a cycle. The address of
+each check comes from registers (the visited member's node, the code and a
+table of each check's space neighbours), never from the read data, so the
+next check's read is issued while the last one's data is judged. That is why
+a check that ends a visit is followed by one wasted check, and why an append
+costs a step of its own: its record write takes the bank's port in the
+following cycle, ahead of the next read. A read of a node never meets an
+append of the same node in flight, because a visit's edges lead to six
+different nodes and the next visit starts after the write. The read data
+goes through the member index decode, the table look-up of the far member's
+cluster and radius, and the compares into the outcome registers within one
+period. The 256x128 read, the compare and the address select of the engine
+above no longer share one loop, since the address no longer depends on the
+data.
+
+Cost. The table grows from 23 to 45 bits an entry (2,816 more registers),
+and the one-cycle relabel, the radius increment of every entry, and the
+choice of the next member to visit add about 4,000 cells. The find logic
+and its link compare go away.
+
 Correction beats
 ----------------
 

@@ -60,7 +60,7 @@ def pack_record(link, radius, odd):
     return link << 5 | radius << 1 | odd
 
 
-def load_window(history_words, carry):
+def load_window(history_words, carry, defect_limit=DEFECT_LIMIT, erasure_limit=ERASURE_LIMIT):
     syndromes = [word & SYNDROME_MASK for word in history_words]
 
     # List defects in node order
@@ -91,8 +91,8 @@ def load_window(history_words, carry):
                 edges.append((CHECKS * row + c, TIME_FORWARD))
 
     # Leave out what passes either limit and mark the window
-    overrun = len(defects) > DEFECT_LIMIT or len(edges) > ERASURE_LIMIT
-    return defects[:DEFECT_LIMIT], edges[:ERASURE_LIMIT], overrun
+    overrun = len(defects) > defect_limit or len(edges) > erasure_limit
+    return defects[:defect_limit], edges[:erasure_limit], overrun
 
 
 class MatchingEngine:
@@ -102,6 +102,9 @@ class MatchingEngine:
         self.step_limit = step_limit
         self.peel_reserve = peel_reserve
         self.trace = trace
+        self.member_limit = MEMBER_LIMIT
+        self.profile = None
+        self.phase = "start"
         self.steps = 0
         self.overrun = False
 
@@ -124,6 +127,9 @@ class MatchingEngine:
     # Count one step
     def step(self, *event):
         self.steps += 1
+        if self.profile is not None:
+            key = (self.phase, event[0])
+            self.profile[key] = self.profile.get(key, 0) + 1
         if self.trace is not None:
             self.trace.append(event)
 
@@ -144,7 +150,7 @@ class MatchingEngine:
         self.member_defect.append(defect)
 
     def table_full(self):
-        return len(self.member_node) >= MEMBER_LIMIT
+        return len(self.member_node) >= self.member_limit
 
     def growth_room(self):
         return self.steps + self.peel_reserve + OUTPUT_BEATS <= self.step_limit
@@ -185,6 +191,13 @@ class MatchingEngine:
         self.member_code[start] = code
 
     def join(self, node, root, edge):
+        outer = self.phase
+        self.phase = "join"
+        result = self.join_edge(node, root, edge)
+        self.phase = outer
+        return result
+
+    def join_edge(self, node, root, edge):
         far = edge.far
 
         # Take in a node outside every cluster
@@ -228,6 +241,7 @@ class MatchingEngine:
             self.step("append", node)
 
     def erase(self, edges):
+        self.phase = "erase"
         for node, code in edges:
             if not self.growth_room():
                 self.overrun = True
@@ -257,16 +271,19 @@ class MatchingEngine:
                     self.overrun = True
                     return
                 node = self.member_node[index]
+                self.phase = "grow_find"
                 root = self.find(node)
 
                 # Compress an even or bounded cluster's member
                 if root == BOUNDARY or self.odd[root] == 0:
                     link = self.link[node]
+                    self.phase = "grow_even"
                     if link != node + 1 and link != root + 1:
                         self.write(node, root + 1, self.radius[node], self.odd[node])
                     continue
 
                 found_odd = True
+                self.phase = "grow_odd"
                 radius = min(self.radius[node] + 1, RADIUS_MAX)
                 self.write(node, root + 1, radius, self.odd[node])
 
@@ -297,6 +314,7 @@ class MatchingEngine:
             self.next_carry ^= 1 << check
 
     def peel(self):
+        self.phase = "peel"
         for index in range(len(self.member_node)):
             if not self.member_defect[index]:
                 continue
@@ -310,7 +328,27 @@ class MatchingEngine:
                     break
                 member = self.member_parent[member]
 
+    def run(self, defects, edges):
+        self.place_defects(defects)
+        if self.erase(edges):
+            self.grow()
+        self.peel()
+        self.output()
+
+    def member_count(self):
+        return len(self.member_node)
+
+    def clusters(self):
+        sizes = {}
+        for node in self.member_node:
+            root = node
+            while root != BOUNDARY and self.link[root] - 1 != root:
+                root = self.link[root] - 1
+            sizes[root] = sizes.get(root, 0) + 1
+        return sizes
+
     def output(self):
+        self.phase = "output"
         for beat in range(OUTPUT_BEATS):
             self.step("beat", beat)
 
@@ -330,12 +368,7 @@ def decode_window(patch, seq, R, history_words, weights, carry, step_limit, peel
     defects, edges, load_overrun = load_window(history_words, carry)
     engine.overrun = load_overrun
 
-    # Run the engine
-    engine.place_defects(defects)
-    if engine.erase(edges):
-        engine.grow()
-    engine.peel()
-    engine.output()
+    engine.run(defects, edges)
 
     beats = correction_beats(patch, seq, start, engine.overrun, False, engine.x_flips, engine.z_flips)
     return WindowResult(beats, engine.next_carry, engine.steps, engine.overrun, len(engine.member_node))
