@@ -3,7 +3,11 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in
 it and who worked concrete cases through it. A second reading of the plan and
-the requirements found five more cases (D1 to D5). Each row gives the failing
+the requirements found five more cases (D1 to D5). The revised matching
+engine (specification, "Revised matching engine") was reviewed the same way
+before its RTL, with the requirements and the specification alone, and its
+findings are rows E1 to E8. The rows that name a revised-engine testbench
+case are not covered yet, because that RTL does not exist yet. Each row gives the failing
 case, its severity, what was changed, and the testbench run or layout run
 that covers it. Runs are named as in the testbench's table
 (``tests/README.rst``).
@@ -210,3 +214,79 @@ that covers it. Runs are named as in the testbench's table
      - ``backpressure`` (a second phase holds ``corr_ready`` low for 16
        rounds and needs at least one lost window; 6 are lost), model test
        ``test_lost_window_uses_up_its_sequence_number``
+   * - E1
+     - A wake radius, set when the far end was outside or in an even
+       cluster, let a member sleep while the far end grew towards it, so a
+       chain whose middle joined ``B`` was matched to ``B`` at both ends
+       instead of through the chain
+     - high
+     - The wake radius was removed. Once its wait radii allowed for growth
+       at the far end, it gave the same corrections as visiting every
+       member and saved 1.8 steps a window over 3,000 model windows (a
+       comparison not kept in the repository), for 640 registers. Every
+       active member with an unsettled edge is visited
+     - Model tests of the revised engine; the property test that the
+       toggled edges explain every defect of each finished window
+   * - E2
+     - The node read, the member index decode, two 128-way look-ups, the
+       compares and the wait arithmetic did not fit one period after the
+       SRAM's 240 ps clock-to-output
+     - high
+     - The read data is registered at the macro pins and judged a cycle
+       later, and each entry keeps an active bit, so one look-up serves.
+       A visit costs two steps of read latency besides its judgements, and
+       the model counts them
+     - The revised engine's timing at SS after layout (not run yet)
+   * - E3
+     - A judgement issued right after a join saw the cluster numbers from
+       before the relabel, joined the same cluster again and made a cycle
+       in the tree
+     - high
+     - The relabel is made in the first step of the join's walk, and the
+       next judgement waits for the walk
+     - A revised-engine testbench case with a join followed by an edge
+       into the joined cluster in one visit (not written yet)
+   * - E4
+     - The cost paragraph counted 45 bits an entry and about 4,000 cells,
+       short of the fields listed and of the look-up, walk and relabel
+       logic; utilization would pass 56%
+     - high
+     - The cost was counted again (43 bits, 2,560 more registers, 6,000 to
+       10,000 cells, about 62% at sizing). The outline stays fixed, as the
+       plan's changes after the first pass require, and the utilization
+       after synthesis replaces the estimate
+     - Synthesis and layout of the revised RTL (not run yet)
+   * - E5
+     - The 65th defect of a window past the list limit got the record 65,
+       which names member 64, so a judgement hung an unrelated member from
+       the wrong edge
+     - medium
+     - A defect past the list limit gets the record 0
+     - A revised-engine testbench case with more than 64 defects (not
+       written yet); the window is marked overrun
+   * - E6
+     - In the erasure phase the next edge's read could be issued before an
+       append of the same node was written, so the node was appended twice
+     - medium
+     - No read of the next edge is issued before this edge's records are
+       written; an edge costs four steps besides its append and walk
+     - A revised-engine testbench case with an ancilla flagged in one row
+       and a data qubit's edge of the next row on the same check (not
+       written yet)
+   * - E7
+     - An ancilla flagged in every row listed 31 edges for 16 distinct time
+       edges, so two such ancillas passed the 32-edge limit
+     - medium
+     - A time edge flagged at both ends is listed once, under the lower
+       row
+     - Model test ``test_time_edges_listed_once``
+   * - E8
+     - W was ambiguous for the check after a visit's last edge, for peeling
+       walks that share a step, for the start, and for new entries' state
+     - medium
+     - The specification states the visit's cost (judgements and two steps
+       of latency), a walk's steps (two edges a step within each walk), the
+       start (a list word a step and two steps of latency) and the state of
+       a new entry
+     - Model test ``test_measurement_error_steps``, which counts ``W`` of a
+       window by hand

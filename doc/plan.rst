@@ -422,17 +422,22 @@ step profile (``model/profile_steps.py`` over 10,000 windows, recorded in
 ``runs/13_step_profile.rst``) puts 36% of the steps in those finds, 35% in
 the radius writes and edge reads of odd clusters' members, most of whose
 edges were decided before, and 17% in joins. The revised engine below moves
-the cluster state into the member table's registers, skips every member
-that cannot change anything, and takes the steps that touch only the table
-several at a time. It decodes the same windows with the same loading, and
+the cluster state into the member table's registers, visits only members
+that have an edge left to decide, and takes the steps that touch only the
+table two at a time. It decodes the same windows from the same history, and
 it replaces the engine above once its RTL agrees with the model
 (``model/revised_engine.py``). Until then the RTL and the testbench use the
 engine above.
 
-Node record. Node ``n``'s record holds ``member + 1`` in bits ``[7:0]``, or 0
-for a node outside every cluster, and zeros above. The loader writes the
-records as before, with defect ``j`` of the list (in node order) holding
-``j + 1``.
+Loading. The loader works as above with two changes. A node record holds
+``member + 1`` in bits ``[7:0]``, or 0 for a node outside every cluster,
+and zeros above. Defect ``j`` of the list (in node order) gets the record
+``j + 1``, and a defect past the list limit gets 0. A time edge whose
+ancilla is flagged in both of its rows is listed once, as code 5 of the
+lower row, so an ancilla's code-4 edge in row ``r`` is listed only when the
+ancilla is not flagged in row ``r - 1``. Both lists stay in the loaded
+bank's spare words (160 and up), eight entries a word, where the engine
+finds them when it takes the bank.
 
 Member table (registers, 128 entries, index order is join order):
 
@@ -445,37 +450,47 @@ code         3       edge code from the member to its tree parent
 defect       1       the member is a listed defect
 cluster      7       the cluster's number: the lowest member index in it
 radius       4       0 to 15, saturating
-wake         5       the radius at which the member's edges are read again
 settled      6       one bit per edge code: the edge is decided, or the node
                      has no edge of that code
+active       1       the member's cluster is odd and not joined to ``B``
 odd, bound   2       at entry ``k``, the state of cluster ``k``
 ===========  ======  ========================================================
 
-A member is *active* when its cluster is odd and not joined to ``B``. A
-cluster's state is read at the entry of its number, and a join relabels
-every member of the higher-numbered cluster in one cycle. Every step below
-costs one cycle, and ``W`` counts them from the engine taking the bank.
+Every new entry starts with radius 0 and with the settled bits of the codes
+that its node lacks. A join or a boundary join rewrites the cluster and
+active fields of every member of both clusters in one cycle. Every step
+below costs one cycle, and ``W`` counts them from the engine taking the bank.
 
-Start. The listed defects enter the table four a step, each as its own odd
-cluster with radius 0.
+Node reads. The node bank's read data is registered at the macro pins and
+judged in the following cycle, so a read issued in one step is judged two
+steps later. A read's address comes from registers (the member's node, the
+edge code and a table of each check's space neighbours), never from read
+data, so reads can be issued before earlier ones are judged.
 
-Checking an edge. Member ``v`` checks edge ``(v, code)`` with weight ``w``
-(1 step: the read of the far end ``u``, with the weight from the weight
-bank; for ``u = B`` only the weight). Outcomes, with ``r`` the radii:
+Start. The engine reads the defect list and then the edge list a word a
+step. The defects enter the table at their list positions as the words
+arrive, each as its own odd cluster. With ``D`` defects and ``E`` edges the
+start costs ``ceil(D / 8) + ceil(E / 8) + 2`` steps, or none when both lists
+are empty.
+
+Judging an edge. Member ``v`` judges edge ``(v, code)`` with weight ``w`` from
+the record of its far end ``u`` (for ``u = B``, the weight alone). Outcomes,
+with ``r`` the radii:
 
 * ``u = B``: if ``v``'s cluster is joined to ``B`` the edge is settled. Else,
-  if ``r(v) >= w``, the edge is settled and ``v``'s tree is re-rooted at
-  ``v`` and hung from ``B``, and the cluster is joined to ``B``. Else the
-  edge waits for radius ``w``.
+  if ``r(v) >= w``, the edge is settled, ``v``'s tree is re-rooted at ``v``
+  and hung from ``B``, and the cluster is joined to ``B``.
 * ``u`` outside every cluster: if ``r(v) >= w``, ``u`` is appended with tree
   parent ``v``, the edge's code seen from ``u``, ``v``'s cluster and radius 0,
-  and its record is written (1 step). Both ends of the edge are settled. If
-  the table is full, the window is marked overrun and growth ends. Else the
-  edge waits for radius ``w``.
+  and both ends of the edge are settled. Its record is written in the next
+  step, which delays every later read by one (1 step). If the table is full,
+  the window is marked overrun and growth ends.
 * ``u`` in ``v``'s cluster: both ends are settled.
-* ``u`` in another cluster, with ``g = w - r(v) - r(u)``: if ``g <= 0``, both
-  ends are settled and the clusters are joined. Else the edge waits for
-  radius ``r(v) + ceil(g / 2)`` if ``u`` is active, or ``r(v) + g`` if not.
+* ``u`` in another cluster: if ``r(v) + r(u) >= w``, both ends are settled and
+  the clusters are joined.
+
+An edge that does not grow stays unsettled and is judged again at the
+member's next visit.
 
 Joining ``v`` to a member ``u`` of another cluster: if ``u``'s cluster is
 joined to ``B``, ``v``'s tree is re-rooted at ``v`` and hung from ``u``; else
@@ -483,62 +498,61 @@ joined to ``B``, ``v``'s tree is re-rooted at ``v`` and hung from ``u``; else
 the member to its tree root and reverses each tree edge, two members a step,
 so a walk over ``L`` members (the start included) costs ``ceil(L / 2)``
 steps. The joined cluster takes the lower number, its parity is the
-exclusive or of the two, and it is joined to ``B`` if either was.
+exclusive or of the two, and it is joined to ``B`` if either was. The
+relabel is made in the walk's first step, and the next judgement waits for
+the walk, so it sees the joined cluster. When two clusters that are both
+joined to ``B`` meet (only in the erasure phase), the re-rooted tree loses
+its own ``BOUND`` edge, and the joined tree keeps the other one.
 
 Erasures. Before each listed edge ``(a, code)``, if
 ``W + PEEL_RESERVE + 3 > STEP_LIMIT`` the window is marked overrun and the
-rest of the edges and all growth are skipped. Node ``a`` is read (1 step).
-If it is outside every cluster it is appended as an even cluster of its own
-and its record is written (1 step); if the table is full, the window is
-marked overrun and growth is skipped. Then the edge is checked with weight 0
-(1 step and its outcome).
+rest of the edges and all growth are skipped. Node ``a`` and the far end are
+read in two steps and judged in the next two (4 steps). If ``a`` is outside
+every cluster it is appended as an even cluster of its own before the far
+end is judged, and its record is written beside the second judgement; if the
+table is full, the window is marked overrun and growth is skipped. The far
+end is judged with weight 0. No read of the next edge is issued before the
+records of this edge are written, so a node appended here is never read as
+free.
 
 Growth. Iterations repeat while any member is active:
 
 1. If ``W + PEEL_RESERVE + 3 > STEP_LIMIT``, mark overrun and end growth.
 2. Every active member's radius rises by one, saturating at 15 (1 step).
 3. The members present at this point are taken in index order. A member is
-   visited when it is still active, has an edge that is not settled, and
-   its radius is at least its wake radius; any other member costs nothing.
-   Before each visit the check of step 1 is made again.
-4. A visit costs 1 step and then checks the member's edges that are not
-   settled, in increasing code order. Its wake radius becomes the lowest
-   radius for which one of the checked edges waits (16 when none waits).
-   If a check leaves the member inactive, the visit ends there, its wake
-   radius becomes 0, and the check of its next unsettled edge, already
-   issued, costs 1 step with no outcome.
+   visited when it is still active and has an edge that is not settled; any
+   other member costs nothing. Before each visit the check of step 1 is made
+   again.
+4. A visit reads the member's unsettled edges in increasing code order, one
+   a step, and judges each in turn. It ends after the last one, or after the
+   judgement that leaves the member inactive (reads already issued are then
+   dropped). It costs one step for each edge judged and two steps of read
+   latency, besides the steps of its appends and walks.
 
 Peeling. Each member with its defect bit set, in index order, walks its tree
 from itself to the tree root and toggles every edge on the way, the edge to
-``B`` included, two edges a step. Before each step, if ``W + 3 > STEP_LIMIT``
-the window is marked overrun and peeling ends. Toggling is as for the engine
-above.
+``B`` included. Each walk toggles two edges a step, so a walk of ``T`` edges
+costs ``ceil(T / 2)`` steps and a defect that is its own tree root costs
+none. Before each step, if ``W + 3 > STEP_LIMIT`` the window is marked
+overrun and peeling ends. Toggling is as for the engine above.
 
 Output. Three beats (3 steps), as above.
 
 The step limit stays as a guard, with the same registers and reset values.
-A window that reaches it is emitted with the overrun mark within 660 cycles,
-as before.
+Growth is checked against it only between visits, so ``W`` can pass the
+guard by one visit: at most six judgements, two steps of latency and the
+walks of up to six joins, whose trees hold at most 127 members in all
+(67 steps), 75 steps together. With the reset values (600 and 64) growth
+ends by ``W = 608``, peeling is then skipped, and the output ends by 611,
+within 660 cycles when ``corr_ready`` is high.
 
-Pipeline. The check loop reads the node bank once a cycle. The address of
-each check comes from registers (the visited member's node, the code and a
-table of each check's space neighbours), never from the read data, so the
-next check's read is issued while the last one's data is judged. That is why
-a check that ends a visit is followed by one wasted check, and why an append
-costs a step of its own: its record write takes the bank's port in the
-following cycle, ahead of the next read. A read of a node never meets an
-append of the same node in flight, because a visit's edges lead to six
-different nodes and the next visit starts after the write. The read data
-goes through the member index decode, the table look-up of the far member's
-cluster and radius, and the compares into the outcome registers within one
-period. The 256x128 read, the compare and the address select of the engine
-above no longer share one loop, since the address no longer depends on the
-data.
-
-Cost. The table grows from 23 to 45 bits an entry (2,816 more registers),
-and the one-cycle relabel, the radius increment of every entry, and the
-choice of the next member to visit add about 4,000 cells. The find logic
-and its link compare go away.
+Cost. Each table entry grows from 23 to 43 bits, 2,560 more registers, and
+the one-cycle relabel, the radius increment of every entry, the choice of
+the next member to visit and the table look-up after each node read add an
+estimated 6,000 to 10,000 cells, less the find logic and its link compare.
+That puts the utilization at sizing at about 62% of the fixed outline,
+against 56% for the frozen netlist. The outline stays as it is, and the
+figure after synthesis replaces this estimate.
 
 Correction beats
 ----------------

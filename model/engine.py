@@ -60,7 +60,7 @@ def pack_record(link, radius, odd):
     return link << 5 | radius << 1 | odd
 
 
-def load_window(history_words, carry, defect_limit=DEFECT_LIMIT, erasure_limit=ERASURE_LIMIT):
+def load_window(history_words, carry, defect_limit=DEFECT_LIMIT, erasure_limit=ERASURE_LIMIT, unique_edges=False):
     syndromes = [word & SYNDROME_MASK for word in history_words]
 
     # List defects in node order
@@ -76,6 +76,7 @@ def load_window(history_words, carry, defect_limit=DEFECT_LIMIT, erasure_limit=E
 
     # List zero-weight edges in row order, data qubits before ancillas
     edges = []
+    previous_flags = 0
     for row in range(WINDOW_ROWS):
         word = history_words[row + 1]
         data_flags = (word >> DATA_FLAG_SHIFT) & ((1 << DATA_QUBITS) - 1)
@@ -86,9 +87,11 @@ def load_window(history_words, carry, defect_limit=DEFECT_LIMIT, erasure_limit=E
                     edges.append((CHECKS * row + check, code))
         for c in range(CHECKS):
             if ancilla_flags >> c & 1:
-                if row > 0:
+                # A time edge flagged at both ends is listed once, under the lower row, when unique_edges is set
+                if row > 0 and not (unique_edges and previous_flags >> c & 1):
                     edges.append((CHECKS * row + c, TIME_BACK))
                 edges.append((CHECKS * row + c, TIME_FORWARD))
+        previous_flags = ancilla_flags
 
     # Leave out what passes either limit and mark the window
     overrun = len(defects) > defect_limit or len(edges) > erasure_limit

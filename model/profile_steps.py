@@ -51,7 +51,8 @@ def collect_windows(windows, seed, leakage):
 
 def profile_window(record, step_limit, engine_class=MatchingEngine):
     """Decode a window with every list and table limit lifted, and the given step limit."""
-    defects, edges, load_overrun = load_window(record.words, record.carry_in, UNCAPPED, UNCAPPED)
+    unique = engine_class is RevisedEngine
+    defects, edges, load_overrun = load_window(record.words, record.carry_in, UNCAPPED, UNCAPPED, unique)
     engine = engine_class(record.early_rows, record.weights, step_limit, record.peel_reserve)
     engine.member_limit = UNCAPPED
     engine.profile = {}
@@ -96,7 +97,8 @@ def report(title, records, step_limit, engine_name):
             limit_marks["edges"] += 1
         if engine.member_count() > MEMBER_LIMIT:
             limit_marks["members"] += 1
-        listed_defects, listed_edges, listed_overrun = load_window(record.words, record.carry_in)
+        listed = load_window(record.words, record.carry_in, unique_edges=engine_class is RevisedEngine)
+        listed_defects, listed_edges, listed_overrun = listed
         limited = engine_class(record.early_rows, record.weights, step_limit, record.peel_reserve)
         limited.overrun = listed_overrun
         limited.run(listed_defects, listed_edges)
@@ -137,7 +139,7 @@ def compare_alternatives(title, records, step_limit):
     for name, reads, members, defect_limit, erasure_limit in ALTERNATIVES:
         overrun = []
         for record in records:
-            defects, edges, load_overrun = load_window(record.words, record.carry_in, defect_limit, erasure_limit)
+            defects, edges, load_overrun = load_window(record.words, record.carry_in, defect_limit, erasure_limit, True)
             engine = RevisedEngine(record.early_rows, record.weights, step_limit, record.peel_reserve)
             engine.read_width = reads
             engine.member_limit = members

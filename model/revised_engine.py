@@ -16,9 +16,8 @@ from .layout import (
 
 MEMBER_LIMIT = 128
 RADIUS_MAX = 15
-APPEND_WIDTH = 4
+LIST_WORD = 8
 WALK_WIDTH = 2
-NO_WAKE = 16
 
 NONE = -1
 BOUND = -2
@@ -52,7 +51,6 @@ class RevisedEngine:
         self.defect = []
         self.cluster = []
         self.radius = []
-        self.wake = []
         self.settled = []
 
         # Cluster state, kept at the entry of the cluster's number
@@ -94,7 +92,6 @@ class RevisedEngine:
         self.defect.append(defect)
         self.cluster.append(index if cluster is None else cluster)
         self.radius.append(0)
-        self.wake.append(0)
         self.settled.append(MISSING_CODES[node])
         self.odd.append(int(defect))
         self.bound.append(0)
@@ -141,7 +138,7 @@ class RevisedEngine:
         second = max(self.cluster[member], self.cluster[far])
         self.relabel(first, second)
 
-    # Check one edge of a member and take its outcome; return a wake radius or NO_WAKE
+    # Judge one edge of a member and take its outcome
     def check(self, member, code, weight):
         edge = EDGE_BY_CODE[self.node[member]][code]
         radius = self.radius[member]
@@ -153,41 +150,41 @@ class RevisedEngine:
             elif radius >= weight:
                 self.settle(member, code)
                 self.join_boundary(member, code)
-            else:
-                return weight
-            return NO_WAKE
+            return
 
         # Free node at the far end
         far = self.member_of(edge.far)
         if far < 0:
             if radius < weight:
-                return weight
+                return
             if self.table_full():
                 self.overrun = True
                 self.stopped = True
-                return NO_WAKE
+                return
             far = self.append(edge.far, member, edge.reverse, False, self.cluster[member])
             self.step("write", edge.far, far + 1)
             self.settle(member, code)
             self.settle(far, edge.reverse)
-            return NO_WAKE
+            return
 
         # Member at the far end
         if self.cluster[far] == self.cluster[member]:
             self.settle(member, code)
             self.settle(far, edge.reverse)
-            return NO_WAKE
-        gap = weight - radius - self.radius[far]
-        if gap <= 0:
+            return
+        if radius + self.radius[far] >= weight:
             self.settle(member, code)
             self.settle(far, edge.reverse)
             self.join(member, far, edge)
-            return NO_WAKE
-        return radius + ((gap + 1) // 2 if self.active(far) else gap)
 
-    def place_defects(self, defects):
-        for first in range(0, len(defects), APPEND_WIDTH):
-            self.step("append", defects[first])
+    # Read both lists a word a step; the last word's entries arrive two steps after its read
+    def start(self, defects, edges):
+        words = -(-len(defects) // LIST_WORD) + -(-len(edges) // LIST_WORD)
+        for word in range(words):
+            self.step("list", word)
+        if words:
+            self.step("list", "latency")
+            self.step("list", "latency")
         for node in defects:
             self.append(node, NONE, 0, True, None)
 
@@ -197,7 +194,12 @@ class RevisedEngine:
             if not self.growth_room():
                 self.overrun = True
                 return False
+
+            # Read both ends, then judge them; the record of a new member is written beside the second judge
             self.step("read", node)
+            self.step("read", node, code)
+            self.step("judge", node)
+            self.step("judge", node, code)
 
             # Open a cluster at a free node
             member = self.member_of(node)
@@ -206,37 +208,32 @@ class RevisedEngine:
                     self.overrun = True
                     return False
                 member = self.append(node, NONE, 0, False, None)
-                self.step("write", node, member + 1)
-            self.step("check", node, code)
             self.check(member, code, 0)
             if self.stopped:
                 return False
         return True
 
+    # Visit a member: its unsettled edges are read one a step and judged two steps later
     def visit(self, member):
         self.phase = "visit"
-        self.step("visit", member)
         pending = [edge.code for edge in NODE_EDGES[self.node[member]] if not self.settled[member] >> edge.code & 1]
-        wake = NO_WAKE
-        self.phase = "check"
-        groups = [pending[first:first + self.read_width] for first in range(0, len(pending), self.read_width)]
-        for position, group in enumerate(groups):
-            self.step("check", self.node[member], *group)
-            for code in group:
-                weight = weight_of(self.weights, EDGE_BY_CODE[self.node[member]][code].weight_index)
-                wake = min(wake, self.check(member, code, weight))
-                if self.stopped or not self.active(member):
-                    break
-            if self.stopped:
-                return
+        judged = 0
+        for code in pending:
+            judged += 1
+            weight = weight_of(self.weights, EDGE_BY_CODE[self.node[member]][code].weight_index)
+            self.check(member, code, weight)
 
-            # End the visit once the cluster stops growing; the next group's reads are already under way
-            if not self.active(member):
-                if position + 1 < len(groups):
-                    self.step("check", self.node[member], *groups[position + 1])
-                wake = 0
+            # End the visit once the cluster stops growing; reads already issued are dropped
+            if self.stopped or not self.active(member):
                 break
-        self.wake[member] = wake
+
+        # Count the judged edges' reads and the two steps of read latency
+        self.phase = "check"
+        for group in range(-(-judged // self.read_width)):
+            self.step("check", self.node[member], group)
+        self.phase = "visit"
+        self.step("visit", member)
+        self.step("visit", member)
 
     def grow(self):
         while True:
@@ -258,8 +255,6 @@ class RevisedEngine:
                 if not self.active(member):
                     continue
                 if self.settled[member] == ALL_CODES:
-                    continue
-                if self.radius[member] < self.wake[member]:
                     continue
                 if not self.growth_room():
                     self.overrun = True
@@ -312,7 +307,7 @@ class RevisedEngine:
             self.step("beat", beat)
 
     def run(self, defects, edges):
-        self.place_defects(defects)
+        self.start(defects, edges)
         if self.erase(edges):
             self.grow()
         self.peel()
@@ -332,7 +327,7 @@ def decode_window_revised(patch, seq, R, history_words, weights, carry, step_lim
                           early_rows=0):
     """Decode one window with the revised engine; arguments and result as decode_window."""
     engine = RevisedEngine(early_rows, weights, step_limit, peel_reserve, trace)
-    defects, edges, load_overrun = load_window(history_words, carry)
+    defects, edges, load_overrun = load_window(history_words, carry, unique_edges=True)
     engine.overrun = load_overrun
     engine.run(defects, edges)
     beats = correction_beats(patch, seq, window_start(R), engine.overrun, False, engine.x_flips, engine.z_flips)

@@ -28,9 +28,9 @@ def test_measurement_error_steps():
     trace = []
     result = decode(history({row: 1 << check}), trace=trace)
 
-    # Start, one iteration in which the first defect's visit checks every edge and joins the second,
-    # the join's walk, one peel step and three beats
-    expected = 1 + 1 + (1 + len(NODE_EDGES[first])) + 1 + 1 + 3
+    # One list word and two steps of latency, one iteration in which the first defect's visit judges every edge
+    # and joins the second on the last, with two steps of read latency, the join's walk, one peel step, three beats
+    expected = 3 + 1 + (len(NODE_EDGES[first]) + 2) + 1 + 1 + 3
     assert (result.steps, result.members, result.overrun, result.carry) == (expected, 2, False, 0)
     assert result.beats[1][0] == 0 and result.beats[2][0] == 0
     assert len(trace) == result.steps
@@ -88,7 +88,7 @@ def test_step_limit_marks_overrun(step_limit):
 
 def test_full_table_ends_growth():
     words = history({row: 1 << 5 for row in range(3, 16)})
-    defects, edges, _ = load_window(words, 0)
+    defects, edges, _ = load_window(words, 0, unique_edges=True)
     assert len(defects) == 1
     engine = RevisedEngine(0, DEFAULT_WEIGHTS, 600, 64)
     engine.member_limit = len(defects)
@@ -130,7 +130,7 @@ def first_engine_parity(engine):
 def test_corrections_explain_every_defect(leakage):
     finished = 0
     for record in collect_windows(60, 23, leakage):
-        defects, edges, load_overrun = load_window(record.words, record.carry_in)
+        defects, edges, load_overrun = load_window(record.words, record.carry_in, unique_edges=True)
         trace = []
         engine = RevisedEngine(record.early_rows, record.weights, 600, 64, trace)
         engine.overrun = load_overrun
@@ -150,3 +150,14 @@ def test_first_engine_trees_explain_every_defect():
         engine.run(defects, edges)
         if not engine.overrun:
             assert first_engine_parity(engine) == set(defects)
+
+
+
+def test_time_edges_listed_once():
+    words = history({})
+    for row in range(16):
+        words[row + 1] |= 1 << (161 + 7)
+    _, edges, overrun = load_window(words, 0, unique_edges=True)
+    assert len(edges) == 16 and not overrun
+    _, edges, overrun = load_window(words, 0)
+    assert len(edges) == 31
