@@ -5,7 +5,6 @@ from .engine import (
     DATA_FLAG_SHIFT,
     VALID_BIT,
     WindowResult,
-    decode_window,
     dropped_window,
     load_window,
 )
@@ -24,6 +23,10 @@ from .layout import (
     QUBIT_CHECK_MASK,
     WEIGHT_WORDS,
 )
+from .revised_engine import decode_window_revised
+
+# The block decodes its windows with the revised engine, and users of the block's decoder get the same one
+decode_window = decode_window_revised
 
 __all__ = [
     "HalleyModel",
