@@ -148,7 +148,9 @@ module match_loader (
   logic [79:0]  ancilla_flags;
   logic [3:0]   row;
   logic [3:0]   node_word;
-  logic [7:0]   included;
+  logic [63:0]  slot_records;
+  logic [79:0]  row_flags;
+  logic [79:0]  previous_flags;
   logic         edge_second;
   logic [6:0]   defect_count;
   logic [5:0]   edge_count;
@@ -247,7 +249,7 @@ module match_loader (
         edge_entry = {row, z_check, 1'b0, z_code};
       end
       edge_last = edge_second;
-    end else if (row != 4'd0 && !edge_second) begin
+    end else if (row != 4'd0 && !edge_second && !previous_flags[ancilla]) begin
       edge_entry = {row, ancilla, 3'd4};
       edge_last = 1'b0;
     end else begin
@@ -299,7 +301,7 @@ module match_loader (
     end
   end
 
-  // Build a node word from its listed defects
+  // Build a node word from its listed defects, each record holding the defect's member index + 1
   logic [7:0]   node_address_row;
   logic [127:0] node_words;
 
@@ -307,11 +309,7 @@ module match_loader (
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      if (included[i]) begin
-        node_words[16 * i +: 16] = {{node_address_row, 3'(i)} + 11'd1, 4'd0, 1'b1};
-      end else begin
-        node_words[16 * i +: 16] = 16'd0;
-      end
+      node_words[16 * i +: 16] = {8'd0, slot_records[8 * i +: 8]};
     end
   end
 
@@ -426,10 +424,13 @@ module match_loader (
     end
   end
 
+  // List a time edge flagged at both ends once, under its lower row, so keep the previous row's flags
   always_ff @(posedge row_clk) begin
     if (take_word) begin
       data_flags <= (words_taken == 5'd0) ? 81'd0 : buffer[160:80];
       ancilla_flags <= (words_taken == 5'd0) ? 80'd0 : buffer[240:161];
+      row_flags <= (words_taken == 5'd0) ? 80'd0 : buffer[240:161];
+      previous_flags <= row_flags;
       edge_second <= 1'b0;
     end else if (list_edge) begin
       edge_second <= !edge_last;
@@ -446,7 +447,7 @@ module match_loader (
   // List the defects up to 64 and mark the rest as left out
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      included <= 8'd0;
+      slot_records <= 64'd0;
       defect_count <= 7'd0;
       edge_count <= 6'd0;
       overrun <= 1'b0;
@@ -457,12 +458,12 @@ module match_loader (
         if (defect_count == 7'd64) begin
           overrun <= 1'b1;
         end else begin
-          included[defect_position] <= 1'b1;
+          slot_records[8 * defect_position +: 8] <= {1'b0, defect_count} + 8'd1;
           defect_count <= defect_count + 7'd1;
           defect_flush <= defect_count[2:0] == 3'd7;
         end
       end else if (write_node) begin
-        included <= 8'd0;
+        slot_records <= 64'd0;
       end else if (write_defects) begin
         defect_flush <= 1'b0;
       end
