@@ -16,7 +16,7 @@
     "rtl/match_edge_table.sv",
     "rtl/match_edges.sv",
     "rtl/match_engine.sv",
-    "rtl/match_find.sv",
+    "rtl/match_sequencer.sv",
     "rtl/match_loader.sv",
     "rtl/match_members.sv",
     "rtl/match_qubit_table.sv",

@@ -382,13 +382,13 @@ module match_engine (
   // Run the window on the engine's bank
   logic         core_enable;
   logic         core_write;
-  logic [7:0]   core_address [2];
-  logic [127:0] core_write_data [2];
+  logic [7:0]   core_address;
+  logic [127:0] core_write_data;
   logic [127:0] bank_read_data [2];
   logic         core_overrun;
   logic         core_dropped;
 
-  match_find u_find (
+  match_sequencer u_sequencer (
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
@@ -413,10 +413,8 @@ module match_engine (
     .weight_load_data  (weight_bank_read_data),
     .node_enable       (core_enable),
     .node_write        (core_write),
-    .node_address0     (core_address[0]),
-    .node_address1     (core_address[1]),
-    .node_write_data0  (core_write_data[0]),
-    .node_write_data1  (core_write_data[1]),
+    .node_address      (core_address),
+    .node_write_data   (core_write_data),
     .node_read_data0   (bank_read_data[0]),
     .node_read_data1   (bank_read_data[1]),
     .carry_write       (carry_write),
@@ -446,8 +444,8 @@ module match_engine (
       end else if (bank_state[b] == BANK_ACTIVE) begin
         enable = core_enable;
         write = core_write;
-        address = core_address[b];
-        write_data = core_write_data[b];
+        address = core_address;
+        write_data = core_write_data;
       end else if (load_bank == 1'(b)) begin
         enable = loader_enable;
         write = loader_write;

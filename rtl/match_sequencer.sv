@@ -1,0 +1,1322 @@
+// Matching step sequencer
+
+module match_sequencer (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  // Window taken from a loaded bank
+  input  logic         take,
+  input  logic [3:0]   take_patch,
+  input  logic [15:0]  take_round,
+  input  logic [15:0]  take_sequence,
+  input  logic         take_first,
+  input  logic [6:0]   take_defects,
+  input  logic [5:0]   take_edges,
+  input  logic         take_overrun,
+  input  logic         take_dropped,
+  input  logic         take_bank,
+  output logic         idle,
+  output logic         weights_in_use,
+  output logic         window_open,
+  input  logic         weights_ready,
+
+  input  logic [9:0]   step_limit,
+  input  logic [9:0]   peel_reserve,
+
+  // Weight cache fill
+  input  logic         weight_load,
+  input  logic [3:0]   weight_load_index,
+  input  logic [63:0]  weight_load_data,
+
+  // Node banks, of which the window's is enabled
+  output logic         node_enable,
+  output logic         node_write,
+  output logic [7:0]   node_address,
+  output logic [127:0] node_write_data,
+  input  logic [127:0] node_read_data0,
+  input  logic [127:0] node_read_data1,
+
+  // Carry bits
+  output logic         carry_write,
+  output logic [3:0]   carry_patch,
+  output logic [79:0]  carry_data,
+
+  // Correction beats
+  output logic         beat_valid,
+  input  logic         beat_ready,
+  output logic [127:0] beat_data,
+  output logic         beat_last,
+  output logic         window_overrun,
+  output logic         window_dropped
+);
+
+  localparam logic [7:0] DEFECT_LIST_WORD = 8'd160;
+  localparam logic [7:0] EDGE_LIST_WORD = 8'd168;
+
+  localparam logic [1:0] PARENT_MEMBER = 2'd0;
+  localparam logic [1:0] PARENT_NONE = 2'd1;
+  localparam logic [1:0] PARENT_BOUND = 2'd2;
+
+  typedef enum logic [2:0] {
+    PHASE_IDLE,
+    PHASE_START,
+    PHASE_ERASE,
+    PHASE_GROW,
+    PHASE_PEEL,
+    PHASE_OUTPUT
+  } phase_t;
+
+  // Kind of a node read in flight
+  typedef enum logic [2:0] {
+    ITEM_DEFECTS,
+    ITEM_EDGES,
+    ITEM_ERASE_NODE,
+    ITEM_ERASE_FAR,
+    ITEM_CHECK
+  } item_kind_t;
+
+  typedef struct packed {
+    item_kind_t  kind;
+    logic [3:0]  block;
+    logic [2:0]  code;
+    logic        far_bound;
+    logic [3:0]  far_row;
+    logic [6:0]  far_check;
+    logic [2:0]  far_code;
+    logic [7:0]  address;
+    logic [7:0]  weight_index;
+    logic        last;
+  } item_t;
+
+  phase_t phase;
+
+  // Window
+  logic [3:0]   patch;
+  logic [15:0]  sequence_number;
+  logic [15:0]  first_round;
+  logic [6:0]   defects;
+  logic [5:0]   edge_total;
+  logic [3:0]   first_row;
+  logic         dropped;
+  logic         overrun;
+  logic [11:0]  steps;
+  logic         bank;
+  logic [4:0]   list_reads;
+  logic [4:0]   defect_words;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      patch <= 4'd0;
+      sequence_number <= 16'd0;
+      first_round <= 16'd0;
+      defects <= 7'd0;
+      edge_total <= 6'd0;
+      first_row <= 4'd0;
+      dropped <= 1'b0;
+      bank <= 1'b0;
+      list_reads <= 5'd0;
+      defect_words <= 5'd0;
+    end else if (take) begin
+      patch <= take_patch;
+      sequence_number <= take_sequence;
+      first_round <= take_round - 16'd15;
+      defects <= take_defects;
+      edge_total <= take_edges;
+      // Only a patch's first window has rows before round 0, and it closes at R = offset + 8
+      first_row <= take_first ? {1'b0, ~take_round[2:0]} : 4'd0;
+      dropped <= take_dropped;
+      bank <= take_bank;
+      defect_words <= 5'((take_defects + 7'd7) >> 3);
+      list_reads <= 5'((take_defects + 7'd7) >> 3) + 5'((take_edges + 6'd7) >> 3);
+    end
+  end
+
+  // Check the step limit against thresholds registered once a window, so that no sum sits on the decision
+  logic [12:0] grow_threshold;
+  logic [12:0] peel_threshold;
+  logic        grow_over;
+  logic        peel_over;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grow_threshold <= 13'd0;
+      peel_threshold <= 13'd0;
+    end else if (take) begin
+      grow_threshold <= {3'd0, step_limit} - {3'd0, peel_reserve} - 13'd3;
+      peel_threshold <= {3'd0, step_limit} - 13'd3;
+    end
+  end
+
+  assign grow_over = grow_threshold[12] || {1'b0, steps} > grow_threshold;
+  assign peel_over = peel_threshold[12] || {1'b0, steps} > peel_threshold;
+
+  // Member table
+  logic         block_write;
+  logic [3:0]   block_count;
+  logic [87:0]  block_nodes;
+  logic         append;
+  logic [3:0]   append_row;
+  logic [6:0]   append_check;
+  logic [1:0]   append_kind;
+  logic [6:0]   append_parent;
+  logic [2:0]   append_code;
+  logic         append_own;
+  logic [6:0]   append_cluster;
+  logic         append_active;
+  logic         append_bound;
+  logic [5:0]   append_settled;
+  logic [7:0]   member_count;
+  logic         members_full;
+  logic         settle_v;
+  logic         settle_u;
+  logic         grow;
+  logic         relabel;
+  logic         write_x;
+  logic [6:0]   write_x_index;
+  logic [1:0]   write_x_kind;
+  logic [6:0]   write_x_parent;
+  logic [2:0]   write_x_code;
+  logic         write_y;
+  logic [6:0]   write_y_index;
+  logic [2:0]   write_y_code;
+  logic [6:0]   v_index;
+  logic [6:0]   v_cluster;
+  logic [3:0]   v_radius;
+  logic         v_active;
+  logic         v_bound;
+  logic [7:0]   record;
+  logic [6:0]   far_cluster;
+  logic [3:0]   far_radius;
+  logic         far_active;
+  logic         far_bound;
+  logic [6:0]   a_index;
+  logic [3:0]   a_row;
+  logic [6:0]   a_check;
+  logic [1:0]   a_kind;
+  logic [6:0]   a_parent;
+  logic [2:0]   a_code;
+  logic [6:0]   b_index;
+  logic [3:0]   b_row;
+  logic [6:0]   b_check;
+  logic [1:0]   b_kind;
+  logic [6:0]   b_parent;
+  logic [2:0]   b_code;
+  logic [1:0]   c_kind;
+  logic [6:0]   c_parent;
+  logic         visit_clear;
+  logic         visit_restart;
+  logic         visit_start;
+  logic [6:0]   visit_index;
+  logic         use_present;
+  logic         any_active;
+  logic         first_found;
+  logic [6:0]   first_index;
+  logic [3:0]   first_row_node;
+  logic [6:0]   first_check;
+  logic [5:0]   first_settled;
+  logic         second_found;
+  logic [6:0]   second_index;
+  logic [3:0]   second_row_node;
+  logic [6:0]   second_check;
+  logic [5:0]   second_settled;
+  logic         peel_after_valid;
+  logic [6:0]   peel_after;
+  logic         next1_found;
+  logic [6:0]   next1_index;
+  logic [1:0]   next1_kind;
+  logic [6:0]   next1_parent;
+  logic         next2_found;
+  logic [6:0]   next2_index;
+  logic [1:0]   next2_kind;
+  logic [6:0]   next2_parent;
+
+  // Relabel registered at the judgement and made in the first cycle of the walk
+  logic [6:0]   join_first;
+  logic [6:0]   join_second;
+  logic         join_active;
+  logic         join_bound;
+
+  // Judged item and its outcome
+  item_t        head;
+  logic         node_stopped;
+
+  match_members u_members (
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .clear            (take),
+    .block_write      (block_write),
+    .block_index      (head.block),
+    .block_count      (block_count),
+    .block_nodes      (block_nodes),
+    .append           (append),
+    .append_row       (append_row),
+    .append_check     (append_check),
+    .append_kind      (append_kind),
+    .append_parent    (append_parent),
+    .append_code      (append_code),
+    .append_own       (append_own),
+    .append_cluster   (append_cluster),
+    .append_active    (append_active),
+    .append_bound     (append_bound),
+    .append_settled   (append_settled),
+    .count            (member_count),
+    .full             (members_full),
+    .settle_v         (settle_v),
+    .settle_v_index   (v_index),
+    .settle_v_code    (head.code),
+    .settle_u         (settle_u),
+    .settle_u_record  (record),
+    .settle_u_code    (head.far_code),
+    .grow             (grow),
+    .relabel          (relabel),
+    .relabel_first    (join_first),
+    .relabel_second   (join_second),
+    .relabel_active   (join_active),
+    .relabel_bound    (join_bound),
+    .write_x          (write_x),
+    .write_x_index    (write_x_index),
+    .write_x_kind     (write_x_kind),
+    .write_x_parent   (write_x_parent),
+    .write_x_code     (write_x_code),
+    .write_y          (write_y),
+    .write_y_index    (write_y_index),
+    .write_y_kind     (PARENT_MEMBER),
+    .write_y_parent   (write_x_index),
+    .write_y_code     (write_y_code),
+    .v_index          (v_index),
+    .v_cluster        (v_cluster),
+    .v_radius         (v_radius),
+    .v_active         (v_active),
+    .v_bound          (v_bound),
+    .far_record       (record),
+    .far_cluster      (far_cluster),
+    .far_radius       (far_radius),
+    .far_active       (far_active),
+    .far_bound        (far_bound),
+    .a_index          (a_index),
+    .a_row            (a_row),
+    .a_check          (a_check),
+    .a_kind           (a_kind),
+    .a_parent         (a_parent),
+    .a_code           (a_code),
+    .b_index          (b_index),
+    .b_row            (b_row),
+    .b_check          (b_check),
+    .b_kind           (b_kind),
+    .b_parent         (b_parent),
+    .b_code           (b_code),
+    .c_index          (b_parent),
+    .c_kind           (c_kind),
+    .c_parent         (c_parent),
+    .visit_clear      (visit_clear),
+    .visit_restart    (visit_restart),
+    .visit_start      (visit_start),
+    .visit_index      (visit_index),
+    .use_present      (use_present),
+    .any_active       (any_active),
+    .first_found      (first_found),
+    .first_index      (first_index),
+    .first_row        (first_row_node),
+    .first_check      (first_check),
+    .first_settled    (first_settled),
+    .second_found     (second_found),
+    .second_index     (second_index),
+    .second_row       (second_row_node),
+    .second_check     (second_check),
+    .second_settled   (second_settled),
+    .defects          (defects),
+    .peel_after_valid (peel_after_valid),
+    .peel_after       (peel_after),
+    .next1_found      (next1_found),
+    .next1_index      (next1_index),
+    .next1_kind       (next1_kind),
+    .next1_parent     (next1_parent),
+    .next2_found      (next2_found),
+    .next2_index      (next2_index),
+    .next2_kind       (next2_kind),
+    .next2_parent     (next2_parent)
+  );
+
+  // Edge descriptions, erased edges and weights
+  logic         list_write;
+  logic [111:0] list_entries;
+  logic [5:0]   erase_index;
+  logic [3:0]   erase_row;
+  logic [6:0]   erase_check;
+  logic [2:0]   erase_code;
+  logic [3:0]   describe_row;
+  logic [6:0]   describe_check;
+  logic [2:0]   describe_code;
+  logic         described_bound;
+  logic [3:0]   described_row;
+  logic [6:0]   described_check;
+  logic [2:0]   described_code;
+  logic [7:0]   described_weight_index;
+  item_t        pending;
+  logic [3:0]   pending_weight;
+
+  match_edges u_edges (
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .weight_load       (weight_load),
+    .weight_load_index (weight_load_index),
+    .weight_load_data  (weight_load_data),
+    .weight_index      (pending.weight_index),
+    .weight            (pending_weight),
+    .list_write        (list_write),
+    .list_block        (head.block[1:0]),
+    .list_entries      (list_entries),
+    .erase_index       (erase_index[4:0]),
+    .erase_row         (erase_row),
+    .erase_check       (erase_check),
+    .erase_code        (erase_code),
+    .node_row          (describe_row),
+    .node_check        (describe_check),
+    .code              (describe_code),
+    .far_bound         (described_bound),
+    .far_row           (described_row),
+    .far_check         (described_check),
+    .far_code          (described_code),
+    .far_weight_index  (described_weight_index)
+  );
+
+  function automatic logic [7:0] word_of(logic [3:0] row, logic [6:0] check);
+    return {1'b0, row, 3'd0} + {3'd0, row, 1'b0} + {4'd0, check[6:3]};
+  endfunction
+
+  // Pipeline of node reads: issued, registered at the pins, judged
+  // A walk or an append's write freezes the whole pipeline, so the read issued beside the freezing judgement
+  // lands in a second register.
+  logic         holding;
+  logic         judge;
+  logic         flush;
+  logic         issue;
+  item_t        issued;
+  logic         issue_read;
+  logic         pending_valid;
+  logic         head_valid;
+  logic [127:0] head_data;
+  logic [3:0]   head_weight;
+  logic         spare_valid;
+  item_t        spare;
+  logic [127:0] spare_data;
+  logic [3:0]   spare_weight;
+  logic [127:0] bank_read_data;
+
+  assign bank_read_data = bank ? node_read_data1 : node_read_data0;
+  assign judge = head_valid && !holding;
+
+  always_ff @(posedge clk) begin
+    if (rst || take || flush) begin
+      pending_valid <= 1'b0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      pending_valid <= issue;
+      if (!head_valid || judge) begin
+        head_valid <= spare_valid || pending_valid;
+        spare_valid <= spare_valid && pending_valid;
+      end else begin
+        spare_valid <= spare_valid || pending_valid;
+      end
+    end
+  end
+
+  logic head_clk;
+  logic spare_clk;
+  logic pending_clk;
+  logic head_load;
+  logic spare_load;
+
+  assign head_load = (!head_valid || judge) && (spare_valid || pending_valid);
+  assign spare_load = pending_valid && (spare_valid || (head_valid && !judge));
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .force_on    (rst),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (spare_valid) begin
+      head <= spare;
+      head_data <= spare_data;
+      head_weight <= spare_weight;
+    end else begin
+      head <= pending;
+      head_data <= bank_read_data;
+      head_weight <= pending_weight;
+    end
+  end
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .force_on    (rst),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= pending;
+    spare_data <= bank_read_data;
+    spare_weight <= pending_weight;
+  end
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .force_on    (rst),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending <= issued;
+  end
+
+  // Take the record of the judged item's far end; a record holds member index + 1, or 0 for a free node
+  assign record = head_data[16 * head.far_check[2:0] +: 8];
+
+  // Judge the item at the head
+  logic        head_node_item;
+  logic        free;
+  logic        same_cluster;
+  logic        reach_v;
+  logic        reach_both;
+  logic        join_now;
+  logic        bound_join_now;
+  logic        append_far;
+  logic        append_node;
+  logic        stop_now;
+  logic        case_same;
+  logic        new_active;
+  logic        visit_over;
+  logic [3:0]  judge_weight;
+
+  assign head_node_item = head.kind == ITEM_ERASE_FAR || head.kind == ITEM_CHECK;
+  assign judge_weight = head.kind == ITEM_CHECK ? head_weight : 4'd0;
+  assign free = record == 8'd0;
+  assign same_cluster = far_cluster == v_cluster;
+  assign reach_v = v_radius >= judge_weight;
+  assign reach_both = {1'b0, v_radius} + {1'b0, far_radius} >= {1'b0, judge_weight};
+  assign new_active = !(v_bound || far_bound) && (v_active ^ far_active);
+
+  always_comb begin
+    settle_v = 1'b0;
+    settle_u = 1'b0;
+    join_now = 1'b0;
+    bound_join_now = 1'b0;
+    append_far = 1'b0;
+    append_node = 1'b0;
+    stop_now = 1'b0;
+    case_same = 1'b0;
+    block_write = 1'b0;
+    list_write = 1'b0;
+    if (judge) begin
+      case (head.kind)
+        ITEM_DEFECTS: begin
+          block_write = 1'b1;
+        end
+        ITEM_EDGES: begin
+          list_write = 1'b1;
+        end
+        ITEM_ERASE_NODE: begin
+          if (free) begin
+            stop_now = members_full;
+            append_node = !members_full;
+          end
+        end
+        default: begin
+          if (head.kind == ITEM_CHECK || !node_stopped) begin
+            if (head.far_bound) begin
+              if (v_bound) begin
+                settle_v = 1'b1;
+              end else if (reach_v) begin
+                settle_v = 1'b1;
+                bound_join_now = 1'b1;
+              end
+            end else if (free) begin
+              if (reach_v) begin
+                stop_now = members_full;
+                append_far = !members_full;
+                settle_v = !members_full;
+              end
+            end else if (same_cluster) begin
+              settle_v = 1'b1;
+              settle_u = 1'b1;
+              case_same = 1'b1;
+            end else if (reach_both) begin
+              settle_v = 1'b1;
+              settle_u = 1'b1;
+              join_now = 1'b1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  assign visit_over = head.kind == ITEM_CHECK && (head.last || stop_now || bound_join_now || (join_now && !new_active));
+
+  // Fill the table from the list words
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      block_nodes[11 * i +: 11] = head_data[16 * i +: 11];
+      list_entries[14 * i +: 14] = head_data[16 * i +: 14];
+    end
+    if (defects - {head.block, 3'd0} >= 7'd8) begin
+      block_count = 4'd8;
+    end else begin
+      block_count = 4'(defects - {head.block, 3'd0});
+    end
+  end
+
+  // Append a free far end to the judged member's cluster, or open the erased edge's node as an even cluster
+  always_comb begin
+    append = append_far || append_node;
+    append_row = head.far_row;
+    append_check = head.far_check;
+    append_kind = append_node ? PARENT_NONE : PARENT_MEMBER;
+    append_parent = v_index;
+    append_code = head.far_code;
+    append_own = append_node;
+    append_cluster = v_cluster;
+    append_active = append_far && v_active;
+    append_bound = append_far && v_bound;
+    append_settled = append_node ? 6'd0 : 6'(1) << head.far_code;
+  end
+
+  // Build the appended record's word from the word judged and the two writes before it
+  // A word read before an earlier append was written lacks that record, since the bank has no write mask.
+  logic         recent_valid [2];
+  logic [7:0]   recent_address [2];
+  logic [2:0]   recent_slot [2];
+  logic [7:0]   recent_value [2];
+  logic         write_due;
+  logic [7:0]   write_address;
+  logic [127:0] write_data;
+  logic [127:0] merged_word;
+  logic [7:0]   appended_value;
+
+  assign appended_value = member_count + 8'd1;
+
+  always_comb begin
+    merged_word = head_data;
+    for (int k = 1; k >= 0; k--) begin
+      if (recent_valid[k] && recent_address[k] == head.address) begin
+        merged_word[16 * recent_slot[k] +: 16] = {8'd0, recent_value[k]};
+      end
+    end
+    merged_word[16 * head.far_check[2:0] +: 16] = {8'd0, appended_value};
+  end
+
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (append),
+    .force_on    (rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= head.address;
+    write_data <= merged_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || take) begin
+      write_due <= 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        recent_valid[k] <= 1'b0;
+        recent_address[k] <= 8'd0;
+        recent_slot[k] <= 3'd0;
+        recent_value[k] <= 8'd0;
+      end
+    end else begin
+      write_due <= append;
+      if (append) begin
+        recent_valid[1] <= recent_valid[0];
+        recent_address[1] <= recent_address[0];
+        recent_slot[1] <= recent_slot[0];
+        recent_value[1] <= recent_value[0];
+        recent_valid[0] <= 1'b1;
+        recent_address[0] <= head.address;
+        recent_slot[0] <= head.far_check[2:0];
+        recent_value[0] <= appended_value;
+      end
+    end
+  end
+
+  // Hold the judged member; the erased edge's node becomes it once judged
+  logic [3:0] v_row;
+  logic [6:0] v_check;
+  logic [5:0] visit_codes;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      v_index <= 7'd0;
+    end else if (visit_start) begin
+      v_index <= visit_index;
+    end else if (judge && head.kind == ITEM_ERASE_NODE) begin
+      v_index <= free ? member_count[6:0] : 7'(record - 8'd1);
+    end
+  end
+
+  // Remember the stop of an erased edge whose node found the table full, so that its far end is not judged
+  always_ff @(posedge clk) begin
+    if (rst || take) begin
+      node_stopped <= 1'b0;
+    end else if (judge && head.kind == ITEM_ERASE_NODE) begin
+      node_stopped <= free && members_full;
+    end
+  end
+
+  // Walk a tree to re-root it, two members a cycle; the relabel is made in the first cycle
+  logic       walking;
+  logic       walk_first;
+  logic [6:0] walk_index;
+  logic [1:0] walk_carry_kind;
+  logic [6:0] walk_carry_parent;
+  logic [2:0] walk_carry_code;
+  logic       walk_more;
+  logic [2:0] x_back;
+  logic [2:0] y_back;
+
+  // Reverse a member's tree edge: time codes swap, space codes come from the check table
+  logic [1:0] x_other_code;
+  logic [1:0] y_other_code;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  match_edge_table u_x_table (
+    .check       (a_check),
+    .code        (a_code[1:0]),
+    .exists      (),
+    .qubit       (),
+    .other_valid (),
+    .other_check (),
+    .other_code  (x_other_code)
+  );
+
+  match_edge_table u_y_table (
+    .check       (b_check),
+    .code        (b_code[1:0]),
+    .exists      (),
+    .qubit       (),
+    .other_valid (),
+    .other_check (),
+    .other_code  (y_other_code)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign x_back = (a_code == 3'd4) ? 3'd5 : (a_code == 3'd5) ? 3'd4 : {1'b0, x_other_code};
+  assign y_back = (b_code == 3'd4) ? 3'd5 : (b_code == 3'd5) ? 3'd4 : {1'b0, y_other_code};
+
+  assign walk_more = a_kind == PARENT_MEMBER && b_kind == PARENT_MEMBER;
+  assign relabel = walking && walk_first;
+
+  always_comb begin
+    write_x = walking;
+    write_x_index = walk_index;
+    write_x_kind = walk_carry_kind;
+    write_x_parent = walk_carry_parent;
+    write_x_code = walk_carry_code;
+    write_y = walking && a_kind == PARENT_MEMBER;
+    write_y_index = a_parent;
+    write_y_code = x_back;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || take) begin
+      walking <= 1'b0;
+      walk_first <= 1'b0;
+    end else if (join_now || bound_join_now) begin
+      walking <= 1'b1;
+      walk_first <= 1'b1;
+    end else if (walking) begin
+      walking <= walk_more;
+      walk_first <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bound_join_now) begin
+      walk_index <= v_index;
+      walk_carry_kind <= PARENT_BOUND;
+      walk_carry_parent <= 7'd0;
+      walk_carry_code <= head.code;
+      join_first <= v_cluster;
+      join_second <= v_cluster;
+      join_active <= 1'b0;
+      join_bound <= 1'b1;
+    end else if (join_now) begin
+      walk_index <= far_bound ? v_index : 7'(record - 8'd1);
+      walk_carry_kind <= PARENT_MEMBER;
+      walk_carry_parent <= far_bound ? 7'(record - 8'd1) : v_index;
+      walk_carry_code <= far_bound ? head.code : head.far_code;
+      join_first <= v_cluster;
+      join_second <= far_cluster;
+      join_active <= new_active;
+      join_bound <= v_bound || far_bound;
+    end else if (walking) begin
+      walk_index <= b_parent;
+      walk_carry_kind <= PARENT_MEMBER;
+      walk_carry_parent <= a_parent;
+      walk_carry_code <= y_back;
+    end
+  end
+
+  // Freeze the pipeline for an append's write or a walk
+  // The record of an erased edge's node is written beside the judgement of its far end, without a freeze.
+  logic write_freeze;
+
+  always_ff @(posedge clk) begin
+    if (rst || take) begin
+      write_freeze <= 1'b0;
+    end else begin
+      write_freeze <= append_far;
+    end
+  end
+
+  assign holding = walking || write_freeze;
+
+  // Tell the correction that the next member's candidates need for the judgement made this cycle
+  logic       correct_valid;
+  logic [7:0] correct_record;
+  logic [2:0] correct_code;
+
+  always_ff @(posedge clk) begin
+    if (rst || take) begin
+      correct_valid <= 1'b0;
+    end else begin
+      correct_valid <= case_same;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    correct_record <= record;
+    correct_code <= head.far_code;
+  end
+
+  // Choose the next member to visit: the first candidate, unless the last judgement settled its last edge
+  logic       first_hit;
+  logic [5:0] first_settled_now;
+  logic       first_gone;
+  logic       next_found;
+  logic [6:0] next_index;
+  logic [3:0] next_row;
+  logic [6:0] next_check;
+  logic [5:0] next_pending;
+
+  assign first_hit = correct_valid && correct_record == {1'b0, first_index} + 8'd1;
+  assign first_settled_now = first_settled | (first_hit ? 6'(1) << correct_code : 6'd0);
+  assign first_gone = &first_settled_now;
+  assign next_found = first_gone ? second_found : first_found;
+  assign next_index = first_gone ? second_index : first_index;
+  assign next_row = first_gone ? second_row_node : first_row_node;
+  assign next_check = first_gone ? second_check : first_check;
+  assign next_pending = first_gone ? ~second_settled : ~first_settled_now;
+
+  // Decide the cycle
+  logic       grow_decide;
+  logic       grow_stop;
+  logic       erase_stop;
+  logic [1:0] erase_stage;
+  logic [4:0] list_issued;
+  logic       start_done;
+  logic       erase_point;
+  logic       edges_done;
+  logic       decide;
+  logic       start_visit;
+  logic       radius_step;
+  logic       weight_wait;
+  logic       finish_growth;
+  logic       mark_overrun;
+  logic       start_erase;
+  logic       list_read;
+
+  assign start_done = phase == PHASE_START && list_issued == list_reads && !pending_valid && !head_valid;
+  assign erase_point = start_done || (phase == PHASE_ERASE && erase_stage == 2'd0 && !holding);
+  assign edges_done = erase_index == edge_total;
+  assign decide = (phase == PHASE_GROW && grow_decide && !holding) || (erase_point && !erase_stop && edges_done);
+  assign list_read = phase == PHASE_START && list_issued != list_reads;
+
+  always_comb begin
+    start_visit = 1'b0;
+    radius_step = 1'b0;
+    weight_wait = 1'b0;
+    finish_growth = 1'b0;
+    mark_overrun = 1'b0;
+    start_erase = 1'b0;
+    if (erase_point && (erase_stop || (!edges_done && grow_over))) begin
+      finish_growth = 1'b1;
+      mark_overrun = !erase_stop;
+    end else if (erase_point && !edges_done) begin
+      start_erase = 1'b1;
+    end else if (decide) begin
+      if (grow_stop) begin
+        finish_growth = 1'b1;
+      end else if (next_found || any_active) begin
+        if (grow_over) begin
+          finish_growth = 1'b1;
+          mark_overrun = 1'b1;
+        end else if (next_found) begin
+          start_visit = 1'b1;
+        end else if (!weights_ready) begin
+          weight_wait = 1'b1;
+        end else begin
+          radius_step = 1'b1;
+        end
+      end else begin
+        finish_growth = 1'b1;
+      end
+    end
+  end
+
+  assign grow = radius_step;
+  assign use_present = radius_step;
+  assign visit_clear = take;
+  assign visit_restart = radius_step;
+  assign visit_start = start_visit;
+  assign visit_index = next_index;
+
+  // Issue the node reads: list words, an erased edge's two ends, or a member's unsettled edges in code order
+  logic [5:0] issue_codes;
+  logic [2:0] issue_code;
+  logic [5:0] issue_rest;
+  logic       continue_visit;
+
+  assign continue_visit = phase == PHASE_GROW && visit_codes != 6'd0 && !holding;
+  assign issue_codes = start_visit ? next_pending : visit_codes;
+
+  always_comb begin
+    issue_code = 3'd0;
+    for (int k = 5; k >= 0; k--) begin
+      if (issue_codes[k]) begin
+        issue_code = 3'(k);
+      end
+    end
+    issue_rest = issue_codes & ~(6'(1) << issue_code);
+  end
+
+  always_comb begin
+    describe_row = start_visit ? next_row : v_row;
+    describe_check = start_visit ? next_check : v_check;
+    describe_code = issue_code;
+    if (phase != PHASE_GROW) begin
+      describe_row = erase_row;
+      describe_check = erase_check;
+      describe_code = erase_code;
+    end
+  end
+
+  logic erase_far_issue;
+
+  assign erase_far_issue = phase == PHASE_ERASE && erase_stage == 2'd1;
+  assign issue = list_read || start_erase || erase_far_issue || start_visit || continue_visit;
+
+  always_comb begin
+    issued = '0;
+    issued.code = describe_code;
+    issued.far_bound = described_bound;
+    issued.far_row = described_row;
+    issued.far_check = described_check;
+    issued.far_code = described_code;
+    issued.address = word_of(described_row, described_check);
+    issued.weight_index = described_weight_index;
+    issued.last = issue_rest == 6'd0;
+    if (list_read) begin
+      issued.kind = (list_issued < defect_words) ? ITEM_DEFECTS : ITEM_EDGES;
+      issued.block = 4'((list_issued < defect_words) ? list_issued : list_issued - defect_words);
+      issued.far_bound = 1'b0;
+      issued.address = (list_issued < defect_words) ? DEFECT_LIST_WORD + {3'd0, list_issued}
+                                                    : EDGE_LIST_WORD + {3'd0, list_issued - defect_words};
+    end else if (start_erase) begin
+      issued.kind = ITEM_ERASE_NODE;
+      issued.far_bound = 1'b0;
+      issued.far_row = erase_row;
+      issued.far_check = erase_check;
+      issued.address = word_of(erase_row, erase_check);
+    end else if (erase_far_issue) begin
+      issued.kind = ITEM_ERASE_FAR;
+    end else begin
+      issued.kind = ITEM_CHECK;
+    end
+    issue_read = issue && !issued.far_bound;
+  end
+
+  // Drop the reads of a visit that ends early
+  assign flush = judge && head.kind == ITEM_CHECK && (stop_now || bound_join_now || (join_now && !new_active));
+
+  // Step through the phases
+  logic peel_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= PHASE_IDLE;
+    end else if (take) begin
+      phase <= take_dropped ? PHASE_OUTPUT : PHASE_START;
+    end else begin
+      case (phase)
+        PHASE_START: begin
+          if (start_done) begin
+            phase <= finish_growth ? PHASE_PEEL : (decide || weight_wait) ? PHASE_GROW : PHASE_ERASE;
+          end
+        end
+        PHASE_ERASE: begin
+          if (finish_growth) begin
+            phase <= PHASE_PEEL;
+          end else if (decide || weight_wait) begin
+            phase <= PHASE_GROW;
+          end
+        end
+        PHASE_GROW: begin
+          if (finish_growth) begin
+            phase <= PHASE_PEEL;
+          end
+        end
+        PHASE_PEEL: begin
+          if (peel_end) begin
+            phase <= PHASE_OUTPUT;
+          end
+        end
+        PHASE_OUTPUT: begin
+          if (beat_valid && beat_ready && beat_last) begin
+            phase <= PHASE_IDLE;
+          end
+        end
+        default: begin
+          phase <= PHASE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Track the erased edge's stage, the list reads and the visit
+  always_ff @(posedge clk) begin
+    if (rst || take) begin
+      erase_stage <= 2'd0;
+      erase_index <= 6'd0;
+      erase_stop <= 1'b0;
+      list_issued <= 5'd0;
+      grow_decide <= 1'b0;
+      grow_stop <= 1'b0;
+      visit_codes <= 6'd0;
+    end else begin
+      if (list_read) begin
+        list_issued <= list_issued + 5'd1;
+      end
+      if (start_erase) begin
+        erase_stage <= 2'd1;
+      end else if (erase_far_issue) begin
+        erase_stage <= 2'd2;
+        erase_index <= erase_index + 6'd1;
+      end else if (erase_stage == 2'd2) begin
+        erase_stage <= 2'd3;
+      end else if (erase_stage == 2'd3) begin
+        erase_stage <= 2'd0;
+      end
+      if (judge && (head.kind == ITEM_ERASE_NODE || head.kind == ITEM_ERASE_FAR) && stop_now) begin
+        erase_stop <= 1'b1;
+      end
+      if (decide) begin
+        grow_decide <= radius_step || weight_wait;
+      end else if (judge && visit_over) begin
+        grow_decide <= 1'b1;
+      end
+      if (judge && head.kind == ITEM_CHECK && stop_now) begin
+        grow_stop <= 1'b1;
+      end
+      if (flush) begin
+        visit_codes <= 6'd0;
+      end else if (start_visit || continue_visit) begin
+        visit_codes <= issue_rest;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_visit) begin
+      v_row <= next_row;
+      v_check <= next_check;
+    end
+  end
+
+  // Peel: each defect walks its tree to the root, toggling two edges a cycle
+  logic       peel_walking;
+  logic       peel_started_last;
+  logic [6:0] peel_x;
+  logic [1:0] peel_kind;
+  logic [6:0] peel_y;
+  logic       peel_start;
+  logic       peel_step;
+  logic       peel_continue;
+  logic       step_x_valid;
+  logic [6:0] step_x;
+  logic [1:0] step_kind;
+  logic [6:0] step_y;
+  logic       second_edge;
+  logic       next_use_second;
+  logic       next_available;
+
+  assign next_use_second = peel_started_last;
+  assign next_available = next_use_second ? next2_found : next1_found;
+  assign peel_start = phase == PHASE_PEEL && !peel_walking && next_available && !peel_over;
+  assign step_x_valid = peel_walking || peel_start;
+  assign peel_step = phase == PHASE_PEEL && step_x_valid && !peel_over;
+  assign peel_end = phase == PHASE_PEEL && !peel_step;
+
+  always_comb begin
+    if (peel_walking) begin
+      step_x = peel_x;
+      step_kind = peel_kind;
+      step_y = peel_y;
+    end else if (next_use_second) begin
+      step_x = next2_index;
+      step_kind = next2_kind;
+      step_y = next2_parent;
+    end else begin
+      step_x = next1_index;
+      step_kind = next1_kind;
+      step_y = next1_parent;
+    end
+  end
+
+  // The walk ports serve the re-rooting walk in growth and the peel walk after it
+  assign a_index = (phase == PHASE_PEEL) ? step_x : walk_index;
+  assign b_index = (phase == PHASE_PEEL) ? step_y : a_parent;
+
+  assign second_edge = step_kind == PARENT_MEMBER && b_kind != PARENT_NONE;
+  assign peel_continue = step_kind == PARENT_MEMBER && b_kind == PARENT_MEMBER && c_kind != PARENT_NONE;
+
+  always_ff @(posedge clk) begin
+    if (rst || take) begin
+      peel_walking <= 1'b0;
+      peel_started_last <= 1'b0;
+      peel_after_valid <= 1'b0;
+      peel_after <= 7'd0;
+    end else begin
+      peel_walking <= peel_step && peel_continue;
+      peel_started_last <= peel_start;
+      if (peel_start) begin
+        peel_after_valid <= 1'b1;
+        peel_after <= step_x;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (peel_step) begin
+      peel_x <= b_parent;
+      peel_kind <= c_kind;
+      peel_y <= c_parent;
+    end
+  end
+
+  // Toggle the flips and the next carry bits two cycles after the step: look up the qubits, then flip them
+  logic       toggle [2];
+  logic [3:0] toggle_row [2];
+  logic [6:0] toggle_check [2];
+  logic [2:0] toggle_code [2];
+  logic [6:0] toggle_qubit [2];
+  logic       flip [2];
+  logic       flip_z [2];
+  logic       flip_carry [2];
+  logic [6:0] flip_qubit [2];
+  logic [6:0] flip_check [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < 2; k++) begin
+        toggle[k] <= 1'b0;
+        toggle_row[k] <= 4'd0;
+        toggle_check[k] <= 7'd0;
+        toggle_code[k] <= 3'd0;
+      end
+    end else begin
+      toggle[0] <= peel_step;
+      toggle_row[0] <= a_row;
+      toggle_check[0] <= a_check;
+      toggle_code[0] <= a_code;
+      toggle[1] <= peel_step && second_edge;
+      toggle_row[1] <= b_row;
+      toggle_check[1] <= b_check;
+      toggle_code[1] <= b_code;
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : gen_toggle
+    /* verilator lint_off PINCONNECTEMPTY */
+    match_edge_table u_toggle_table (
+      .check       (toggle_check[k]),
+      .code        (toggle_code[k][1:0]),
+      .exists      (),
+      .qubit       (toggle_qubit[k]),
+      .other_valid (),
+      .other_check (),
+      .other_code  ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        flip[k] <= 1'b0;
+        flip_z[k] <= 1'b0;
+        flip_carry[k] <= 1'b0;
+        flip_qubit[k] <= 7'd0;
+        flip_check[k] <= 7'd0;
+      end else begin
+        flip[k] <= toggle[k] && toggle_code[k] < 3'd4 && toggle_row[k] <= 4'd7 && toggle_row[k] >= first_row;
+        flip_z[k] <= toggle_check[k] < 7'd40;
+        flip_carry[k] <= toggle[k] && ((toggle_code[k] == 3'd5 && toggle_row[k] == 4'd7)
+                                       || (toggle_code[k] == 3'd4 && toggle_row[k] == 4'd8));
+        flip_qubit[k] <= toggle_qubit[k];
+        flip_check[k] <= toggle_check[k];
+      end
+    end
+  end
+
+  logic [80:0] x_flips;
+  logic [80:0] z_flips;
+  logic [79:0] next_carry;
+  logic [80:0] x_toggle;
+  logic [80:0] z_toggle;
+  logic [79:0] carry_toggle;
+
+  always_comb begin
+    x_toggle = '0;
+    z_toggle = '0;
+    carry_toggle = '0;
+    for (int k = 0; k < 2; k++) begin
+      if (flip[k] && flip_z[k]) begin
+        z_toggle = z_toggle ^ (81'd1 << flip_qubit[k]);
+      end
+      if (flip[k] && !flip_z[k]) begin
+        x_toggle = x_toggle ^ (81'd1 << flip_qubit[k]);
+      end
+      if (flip_carry[k]) begin
+        carry_toggle = carry_toggle ^ (80'd1 << flip_check[k]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || take) begin
+      x_flips <= '0;
+      z_flips <= '0;
+      next_carry <= '0;
+    end else begin
+      x_flips <= x_flips ^ x_toggle;
+      z_flips <= z_flips ^ z_toggle;
+      next_carry <= next_carry ^ carry_toggle;
+    end
+  end
+
+  // Count the steps: every cycle of the list, erasure and growth phases but the stalls and the last one,
+  // each peel step and each beat taken
+  logic counted;
+
+  assign counted = (phase == PHASE_START || phase == PHASE_ERASE || phase == PHASE_GROW) && !finish_growth && !weight_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst || take) begin
+      steps <= 12'd0;
+    end else if (steps != 12'hfff) begin
+      steps <= steps + {11'd0, counted || peel_step || (beat_valid && beat_ready)};
+    end
+  end
+
+  // Mark the overrun
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overrun <= 1'b0;
+    end else if (take) begin
+      overrun <= take_overrun && !take_dropped;
+    end else if (mark_overrun || (judge && stop_now) || (phase == PHASE_PEEL && step_x_valid && peel_over)) begin
+      overrun <= 1'b1;
+    end
+  end
+
+  // Drive the bank: list and node reads, and the write of an appended record
+  assign node_enable = issue_read || write_due;
+  assign node_write = write_due;
+  assign node_write_data = write_data;
+
+  always_comb begin
+    if (write_due) begin
+      node_address = write_address;
+    end else begin
+      node_address = issued.address;
+    end
+  end
+
+  // Emit the three beats from a register; the first output cycle loads the header
+  logic beat_open;
+  logic [1:0] beat_index;
+
+  assign beat_open = phase == PHASE_OUTPUT && !beat_valid && beat_index == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst || take) begin
+      beat_valid <= 1'b0;
+      beat_index <= 2'd0;
+      beat_last <= 1'b0;
+    end else if (beat_open) begin
+      beat_valid <= 1'b1;
+    end else if (beat_valid && beat_ready) begin
+      beat_valid <= !beat_last;
+      beat_index <= beat_index + 2'd1;
+      beat_last <= beat_index == 2'd1;
+    end
+  end
+
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_open || (beat_valid && beat_ready)),
+    .force_on    (rst),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= '0;
+    if (beat_open) begin
+      beat_data[3:0] <= patch;
+      beat_data[23:8] <= sequence_number;
+      beat_data[39:24] <= first_round;
+      beat_data[40] <= overrun;
+      beat_data[41] <= dropped;
+    end else if (beat_index == 2'd0) begin
+      beat_data[80:0] <= x_flips;
+    end else begin
+      beat_data[80:0] <= z_flips;
+    end
+  end
+
+  assign carry_write = beat_valid && beat_ready && beat_last;
+  assign carry_patch = patch;
+  assign carry_data = dropped ? 80'd0 : next_carry;
+  assign window_overrun = overrun;
+  assign window_dropped = dropped;
+
+  assign idle = phase == PHASE_IDLE;
+  assign weights_in_use = phase == PHASE_GROW;
+  assign window_open = phase == PHASE_START || phase == PHASE_ERASE || phase == PHASE_GROW;
+
+  // Keep the pipeline within its two registers, and every merged write within the two writes remembered
+  pipeline_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(pending_valid && spare_valid && head_valid && !judge));
+
+  no_read_at_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(write_due && issue_read));
+
+endmodule
