@@ -1,16 +1,9 @@
-// Edge descriptions, erased edges and weights
+// Edge descriptions and erased edges
 
 module match_edges (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
-
-  // Weight cache of the window's patch
-  input  logic         weight_load,
-  input  logic [3:0]   weight_load_index,
-  input  logic [63:0]  weight_load_data,
-  input  logic [7:0]   weight_index,
-  output logic [3:0]   weight,
 
   // Erased edge list
   input  logic         list_write,
@@ -37,30 +30,6 @@ module match_edges (
     logic [6:0]  check;
     logic [2:0]  code;
   } list_entry_t;
-
-  // Fill the weight cache a word at a time
-  logic [63:0] weight_words [16];
-
-  for (genvar i = 0; i < 16; i++) begin : gen_weight
-    logic        gated_clk;
-    logic [63:0] stored;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (weight_load && weight_load_index == 4'(i)),
-      .force_on    (rst),
-      .test_enable (scan_en),
-      .gated_clk   (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      stored <= weight_load_data;
-    end
-
-    assign weight_words[i] = stored;
-  end
-
-  assign weight = weight_words[weight_index[7:4]][4 * weight_index[3:0] +: 4];
 
   // Store the erased edges eight to a block
   list_entry_t list [32];

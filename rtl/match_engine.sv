@@ -277,65 +277,6 @@ module match_engine (
     .node_write_data   (loader_write_data)
   );
 
-  // Fill the weight cache for the current window, or else for the next one
-  logic       weights_in_use;
-  logic       window_open;
-  logic       weights_ready;
-  logic       cache_valid;
-  logic [3:0] cache_patch;
-  logic       copying;
-  logic [3:0] copy_index;
-  logic       copy_read;
-  logic       copy_load;
-  logic [3:0] copy_load_index;
-  logic       want_valid;
-  logic [3:0] want_patch;
-  logic       next_bank;
-
-  assign next_bank = core_idle ? engine_bank : !engine_bank;
-
-  always_comb begin
-    want_valid = 1'b0;
-    want_patch = bank_patch[engine_bank];
-    if (window_open) begin
-      want_valid = 1'b1;
-    end else if ((bank_state[next_bank] == BANK_LOADING || bank_state[next_bank] == BANK_READY)
-                 && !bank_dropped[next_bank]) begin
-      want_valid = 1'b1;
-      want_patch = bank_patch[next_bank];
-    end
-  end
-
-  assign copy_read = copying;
-  assign weights_ready = cache_valid && cache_patch == bank_patch[engine_bank];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cache_valid <= 1'b0;
-      cache_patch <= 4'd0;
-      copying <= 1'b0;
-      copy_index <= 4'd0;
-      copy_load <= 1'b0;
-      copy_load_index <= 4'd0;
-    end else begin
-      copy_load <= copy_read;
-      copy_load_index <= copy_index;
-      if (copy_load && copy_load_index == 4'd15) begin
-        cache_valid <= 1'b1;
-      end
-      if (copying) begin
-        copy_index <= copy_index + 4'd1;
-        copying <= copy_index != 4'd15;
-      end else if (!copy_load && engine_init_done && want_valid && !weights_in_use
-                   && (!cache_valid || cache_patch != want_patch)) begin
-        copying <= 1'b1;
-        copy_index <= 4'd0;
-        cache_valid <= 1'b0;
-        cache_patch <= want_patch;
-      end
-    end
-  end
-
   // Serve configuration accesses in cycles that the engine leaves free
   logic         weight_enable;
   logic         weight_write_enable;
@@ -343,19 +284,21 @@ module match_engine (
   logic [63:0]  weight_bank_write_data;
   logic [63:0]  weight_bank_read_data;
   logic         serve;
+  logic         core_weight_read;
+  logic [7:0]   core_weight_address;
 
-  assign serve = weight_request && !weight_done && !initializing && !copy_read;
+  assign serve = weight_request && !weight_done && !initializing && !core_weight_read;
 
   always_comb begin
-    weight_enable = initializing || copy_read || serve;
+    weight_enable = initializing || core_weight_read || serve;
     weight_write_enable = initializing || (serve && weight_write);
     weight_bank_address = weight_address;
     weight_bank_write_data = weight_write_data;
     if (initializing) begin
       weight_bank_address = init_address;
       weight_bank_write_data = WEIGHT_RESET;
-    end else if (copy_read) begin
-      weight_bank_address = {cache_patch, copy_index};
+    end else if (core_weight_read) begin
+      weight_bank_address = core_weight_address;
     end
   end
 
@@ -403,14 +346,11 @@ module match_engine (
     .take_dropped      (bank_dropped[engine_bank]),
     .take_bank         (engine_bank),
     .idle              (core_idle),
-    .weights_in_use    (weights_in_use),
-    .window_open       (window_open),
-    .weights_ready     (weights_ready),
     .step_limit        (step_limit),
     .peel_reserve      (peel_reserve),
-    .weight_load       (copy_load),
-    .weight_load_index (copy_load_index),
-    .weight_load_data  (weight_bank_read_data),
+    .weight_read       (core_weight_read),
+    .weight_address    (core_weight_address),
+    .weight_read_data  (weight_bank_read_data),
     .node_enable       (core_enable),
     .node_write        (core_write),
     .node_address      (core_address),

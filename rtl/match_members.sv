@@ -20,6 +20,8 @@ module match_members (
   input  logic [1:0]   append_kind,
   input  logic [6:0]   append_parent,
   input  logic [2:0]   append_code,
+  input  logic [6:0]   append_grandparent,
+  input  logic [1:0]   append_parent_kind,
   input  logic         append_own,
   input  logic [6:0]   append_cluster,
   input  logic         append_active,
@@ -28,12 +30,10 @@ module match_members (
   output logic [7:0]   count,
   output logic         full,
 
-  // Settled edges of the judged member and of the far end, which is named by its record
+  // Settled edges of the judged member and of the far end
   input  logic         settle_v,
-  input  logic [6:0]   settle_v_index,
   input  logic [2:0]   settle_v_code,
   input  logic         settle_u,
-  input  logic [7:0]   settle_u_record,
   input  logic [2:0]   settle_u_code,
 
   // Radius step of every active member
@@ -46,46 +46,48 @@ module match_members (
   input  logic         relabel_active,
   input  logic         relabel_bound,
 
-  // Tree writes of a walk, two members a cycle
+  // Tree writes of a walk, two members a cycle, and the grandparents of their children
   input  logic         write_x,
   input  logic [6:0]   write_x_index,
   input  logic [1:0]   write_x_kind,
   input  logic [6:0]   write_x_parent,
   input  logic [2:0]   write_x_code,
+  input  logic [6:0]   write_x_grandparent,
+  input  logic [1:0]   write_x_parent_kind,
   input  logic         write_y,
   input  logic [6:0]   write_y_index,
-  input  logic [1:0]   write_y_kind,
-  input  logic [6:0]   write_y_parent,
   input  logic [2:0]   write_y_code,
 
-  // State of the judged member and of the far end
-  input  logic [6:0]   v_index,
+  // State of the judged member and of the far end, each selected by a one-hot vector
+  input  logic [127:0] v_select,
   output logic [6:0]   v_cluster,
   output logic [3:0]   v_radius,
   output logic         v_active,
   output logic         v_bound,
-  input  logic [7:0]   far_record,
+  output logic [1:0]   v_kind,
+  output logic [6:0]   v_parent,
+  input  logic [127:0] far_select,
   output logic [6:0]   far_cluster,
   output logic [3:0]   far_radius,
   output logic         far_active,
   output logic         far_bound,
+  output logic [1:0]   far_kind,
+  output logic [6:0]   far_parent,
 
-  // Tree lookups of the walks
-  input  logic [6:0]   a_index,
+  // Tree lookups of the walks, one-hot, so that two can follow each other in a cycle
+  input  logic [127:0] a_select,
   output logic [3:0]   a_row,
   output logic [6:0]   a_check,
   output logic [1:0]   a_kind,
-  output logic [6:0]   a_parent,
   output logic [2:0]   a_code,
-  input  logic [6:0]   b_index,
+  input  logic [127:0] b_select,
   output logic [3:0]   b_row,
   output logic [6:0]   b_check,
   output logic [1:0]   b_kind,
   output logic [6:0]   b_parent,
   output logic [2:0]   b_code,
-  input  logic [6:0]   c_index,
-  output logic [1:0]   c_kind,
-  output logic [6:0]   c_parent,
+  output logic [6:0]   b_grandparent,
+  output logic [1:0]   b_parent_kind,
 
   // Members still to visit in this iteration
   input  logic         visit_clear,
@@ -112,15 +114,16 @@ module match_members (
   input  logic         peel_after_valid,
   input  logic [6:0]   peel_after,
   output logic         next1_found,
-  output logic [6:0]   next1_index,
+  output logic [63:0]  next1_select,
   output logic [1:0]   next1_kind,
   output logic [6:0]   next1_parent,
   output logic         next2_found,
-  output logic [6:0]   next2_index,
+  output logic [63:0]  next2_select,
   output logic [1:0]   next2_kind,
   output logic [6:0]   next2_parent
 );
 
+  localparam logic [1:0] PARENT_MEMBER = 2'd0;
   localparam logic [1:0] PARENT_NONE = 2'd1;
 
   typedef struct packed {
@@ -129,11 +132,13 @@ module match_members (
     logic [1:0] kind;
     logic [6:0] parent;
     logic [2:0] code;
+    logic [6:0] grandparent;
+    logic [1:0] parent_kind;
     logic [6:0] cluster;
-    logic [3:0] radius;
-    logic [5:0] settled;
     logic       active;
     logic       bound;
+    logic [3:0] radius;
+    logic [5:0] settled;
   } entry_t;
 
   entry_t       entries [128];
@@ -210,89 +215,179 @@ module match_members (
     end
   end
 
-  // Write the entries, one gated bank each
+  // Drive the write buses: one per slot of eight for the block writes and appends, one for the walk's x and
+  // one for its y
+  logic [127:0] count_select;
+  logic [10:0]  slot_node [8];
+  logic [8:0]   slot_cluster [8];
+  logic [5:0]   slot_settled [8];
+  logic [11:0]  x_tree;
+  logic [8:0]   x_grand;
+  logic [11:0]  y_tree;
+  logic [8:0]   y_grand;
+  logic [8:0]   y_child_grand;
+  logic [5:0]   v_mask;
+  logic [5:0]   u_mask;
+  logic [7:0]   block_slots;
+  logic [15:0]  block_group;
+
+  assign count_select = 128'd1 << count[6:0];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      block_slots[j] = 4'(j) < block_count;
+      if (block_write) begin
+        slot_node[j] = block_nodes[11 * j +: 11];
+        slot_cluster[j] = {block_index, 3'(j), 1'b1, 1'b0};
+        slot_settled[j] = missing_codes(block_nodes[11 * j + 7 +: 4], block_four[j]);
+      end else begin
+        slot_node[j] = {append_row, append_check};
+        slot_cluster[j] = {append_own ? count[6:0] : append_cluster, append_active, append_bound};
+        slot_settled[j] = missing_codes(append_row, append_four) | append_settled;
+      end
+    end
+    for (int g = 0; g < 16; g++) begin
+      block_group[g] = block_write && block_index == 4'(g);
+    end
+    if (write_x) begin
+      x_tree = {write_x_kind, write_x_parent, write_x_code};
+      x_grand = {write_x_grandparent, write_x_parent_kind};
+    end else if (block_write) begin
+      x_tree = {PARENT_NONE, 7'd0, 3'd0};
+      x_grand = {7'd0, PARENT_NONE};
+    end else begin
+      x_tree = {append_kind, append_parent, append_code};
+      x_grand = {append_grandparent, append_parent_kind};
+    end
+    y_tree = {PARENT_MEMBER, write_x_index, write_y_code};
+    y_grand = {write_x_parent, write_x_kind};
+    y_child_grand = {write_x_index, PARENT_MEMBER};
+    v_mask = 6'(1) << settle_v_code;
+    u_mask = 6'(1) << settle_u_code;
+  end
+
+  // Write the entries, with a gated bank for each group of fields that is written together
   for (genvar i = 0; i < 128; i++) begin : gen_entry
     logic   block_hit;
-    logic   append_hit;
+    logic   fill_hit;
     logic   grow_hit;
     logic   x_hit;
     logic   y_hit;
+    logic   x_child;
+    logic   y_child;
     logic   v_hit;
     logic   u_hit;
-    logic   gated_clk;
+    logic   node_clk;
+    logic   tree_clk;
+    logic   grand_clk;
+    logic   cluster_clk;
+    logic   radius_clk;
+    logic   settled_clk;
+    logic [10:0] node;
+    logic [11:0] tree;
+    logic [8:0]  grand;
+    logic [8:0]  cluster;
+    logic [3:0]  radius;
+    logic [5:0]  settled;
     entry_t stored;
-    entry_t next_entry;
 
-    assign block_hit = block_write && block_index == 4'(i / 8) && 4'(i % 8) < block_count;
-    assign append_hit = append && count[6:0] == 7'(i);
+    assign stored = {node, tree, grand, cluster, radius, settled};
+
+    assign block_hit = block_group[i / 8] && block_slots[i % 8];
+    assign fill_hit = block_hit || (append && count_select[i]);
     assign grow_hit = grow && present[i] && stored.active && stored.radius != 4'd15;
-    assign x_hit = write_x && write_x_index == 7'(i);
-    assign y_hit = write_y && write_y_index == 7'(i);
-    assign v_hit = settle_v && settle_v_index == 7'(i);
-    assign u_hit = settle_u && settle_u_record == 8'(i + 1);
+    assign x_hit = write_x && a_select[i];
+    assign y_hit = write_y && b_select[i];
+    assign x_child = write_x && stored.parent == write_x_index;
+    assign y_child = write_y && stored.parent == write_y_index;
+    assign v_hit = settle_v && v_select[i];
+    assign u_hit = settle_u && far_select[i];
 
-    always_comb begin
-      next_entry = stored;
-      if (block_hit) begin
-        next_entry.row = block_nodes[11 * (i % 8) + 7 +: 4];
-        next_entry.check = block_nodes[11 * (i % 8) +: 7];
-        next_entry.kind = PARENT_NONE;
-        next_entry.parent = 7'd0;
-        next_entry.code = 3'd0;
-        next_entry.cluster = 7'(i);
-        next_entry.radius = 4'd0;
-        next_entry.settled = missing_codes(block_nodes[11 * (i % 8) + 7 +: 4], block_four[i % 8]);
-        next_entry.active = 1'b1;
-        next_entry.bound = 1'b0;
-      end
-      if (append_hit) begin
-        next_entry.row = append_row;
-        next_entry.check = append_check;
-        next_entry.kind = append_kind;
-        next_entry.parent = append_parent;
-        next_entry.code = append_code;
-        next_entry.cluster = append_own ? 7'(i) : append_cluster;
-        next_entry.radius = 4'd0;
-        next_entry.settled = missing_codes(append_row, append_four) | append_settled;
-        next_entry.active = append_active;
-        next_entry.bound = append_bound;
-      end
-      if (grow_hit) begin
-        next_entry.radius = stored.radius + 4'd1;
-      end
-      if (relabel_hit[i]) begin
-        next_entry.cluster = relabel_keep;
-        next_entry.active = relabel_active;
-        next_entry.bound = relabel_bound;
-      end
-      if (x_hit) begin
-        next_entry.kind = write_x_kind;
-        next_entry.parent = write_x_parent;
-        next_entry.code = write_x_code;
-      end
-      if (y_hit) begin
-        next_entry.kind = write_y_kind;
-        next_entry.parent = write_y_parent;
-        next_entry.code = write_y_code;
-      end
-      if (v_hit) begin
-        next_entry.settled[settle_v_code] = 1'b1;
-      end
-      if (u_hit) begin
-        next_entry.settled[settle_u_code] = 1'b1;
+    clock_gate u_node_gate (
+      .clk         (clk),
+      .enable      (fill_hit),
+      .force_on    (rst),
+      .test_enable (scan_en),
+      .gated_clk   (node_clk)
+    );
+
+    always_ff @(posedge node_clk) begin
+      node <= slot_node[i % 8];
+    end
+
+    clock_gate u_tree_gate (
+      .clk         (clk),
+      .enable      (fill_hit || x_hit || y_hit),
+      .force_on    (rst),
+      .test_enable (scan_en),
+      .gated_clk   (tree_clk)
+    );
+
+    always_ff @(posedge tree_clk) begin
+      tree <= y_hit ? y_tree : x_tree;
+    end
+
+    // A child of a member whose parent changes gets a new grandparent and parent kind
+    clock_gate u_grand_gate (
+      .clk         (clk),
+      .enable      (fill_hit || x_hit || y_hit || x_child || y_child),
+      .force_on    (rst),
+      .test_enable (scan_en),
+      .gated_clk   (grand_clk)
+    );
+
+    always_ff @(posedge grand_clk) begin
+      if (fill_hit || x_hit) begin
+        grand <= x_grand;
+      end else if (y_child) begin
+        grand <= y_child_grand;
+      end else begin
+        grand <= y_grand;
       end
     end
 
-    clock_gate u_gate (
+    clock_gate u_cluster_gate (
       .clk         (clk),
-      .enable      (block_hit | append_hit | grow_hit | relabel_hit[i] | x_hit | y_hit | v_hit | u_hit),
+      .enable      (fill_hit || relabel_hit[i]),
       .force_on    (rst),
       .test_enable (scan_en),
-      .gated_clk   (gated_clk)
+      .gated_clk   (cluster_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      stored <= next_entry;
+    always_ff @(posedge cluster_clk) begin
+      if (relabel_hit[i]) begin
+        cluster <= {relabel_keep, relabel_active, relabel_bound};
+      end else begin
+        cluster <= slot_cluster[i % 8];
+      end
+    end
+
+    clock_gate u_radius_gate (
+      .clk         (clk),
+      .enable      (fill_hit || grow_hit),
+      .force_on    (rst),
+      .test_enable (scan_en),
+      .gated_clk   (radius_clk)
+    );
+
+    always_ff @(posedge radius_clk) begin
+      radius <= grow_hit ? radius + 4'd1 : 4'd0;
+    end
+
+    clock_gate u_settled_gate (
+      .clk         (clk),
+      .enable      (fill_hit || v_hit || u_hit),
+      .force_on    (rst),
+      .test_enable (scan_en),
+      .gated_clk   (settled_clk)
+    );
+
+    always_ff @(posedge settled_clk) begin
+      if (fill_hit) begin
+        settled <= slot_settled[i % 8];
+      end else begin
+        settled <= settled | (v_hit ? v_mask : 6'd0) | (u_hit ? u_mask : 6'd0);
+      end
     end
 
     assign entries[i] = stored;
@@ -303,40 +398,49 @@ module match_members (
 
   assign any_active = |(active & present);
 
-  // Read the judged member, and the far end by its record, which holds its index + 1
-  assign v_cluster = entries[v_index].cluster;
-  assign v_radius = entries[v_index].radius;
-  assign v_active = entries[v_index].active;
-  assign v_bound = entries[v_index].bound;
-
-  always_comb begin
-    far_cluster = 7'd0;
-    far_radius = 4'd0;
-    far_active = 1'b0;
-    far_bound = 1'b0;
-    for (int r = 1; r <= 128; r++) begin
-      if (far_record == 8'(r)) begin
-        far_cluster = entries[r - 1].cluster;
-        far_radius = entries[r - 1].radius;
-        far_active = entries[r - 1].active;
-        far_bound = entries[r - 1].bound;
-      end
+  // Read the ports as AND-OR trees over their one-hot selects
+  function automatic entry_t select_entry(logic [127:0] select);
+    entry_t result;
+    result = '0;
+    for (int i = 0; i < 128; i++) begin
+      result = result | (entries[i] & {$bits(entry_t){select[i]}});
     end
-  end
+    return result;
+  endfunction
 
-  // Read the walk ports
-  assign a_row = entries[a_index].row;
-  assign a_check = entries[a_index].check;
-  assign a_kind = entries[a_index].kind;
-  assign a_parent = entries[a_index].parent;
-  assign a_code = entries[a_index].code;
-  assign b_row = entries[b_index].row;
-  assign b_check = entries[b_index].check;
-  assign b_kind = entries[b_index].kind;
-  assign b_parent = entries[b_index].parent;
-  assign b_code = entries[b_index].code;
-  assign c_kind = entries[c_index].kind;
-  assign c_parent = entries[c_index].parent;
+  entry_t v_entry;
+  entry_t far_entry;
+  entry_t a_entry;
+  entry_t b_entry;
+
+  assign v_entry = select_entry(v_select);
+  assign far_entry = select_entry(far_select);
+  assign a_entry = select_entry(a_select);
+  assign b_entry = select_entry(b_select);
+
+  assign v_cluster = v_entry.cluster;
+  assign v_radius = v_entry.radius;
+  assign v_active = v_entry.active;
+  assign v_bound = v_entry.bound;
+  assign v_kind = v_entry.kind;
+  assign v_parent = v_entry.parent;
+  assign far_cluster = far_entry.cluster;
+  assign far_radius = far_entry.radius;
+  assign far_active = far_entry.active;
+  assign far_bound = far_entry.bound;
+  assign far_kind = far_entry.kind;
+  assign far_parent = far_entry.parent;
+  assign a_row = a_entry.row;
+  assign a_check = a_entry.check;
+  assign a_kind = a_entry.kind;
+  assign a_code = a_entry.code;
+  assign b_row = b_entry.row;
+  assign b_check = b_entry.check;
+  assign b_kind = b_entry.kind;
+  assign b_parent = b_entry.parent;
+  assign b_code = b_entry.code;
+  assign b_grandparent = b_entry.grandparent;
+  assign b_parent_kind = b_entry.parent_kind;
 
   // Keep the members still to visit in this iteration: above the last one visited and present at its start
   logic [127:0] visit_mask;
@@ -466,25 +570,18 @@ module match_members (
   // Find the next two defects whose trees have an edge to peel
   logic [127:0] peel_bits;
   logic [255:0] peel_marks;
-  logic [6:0]   next1_next;
-  logic [6:0]   next2_next;
+  entry_t       next1_entry;
+  entry_t       next2_entry;
 
   always_comb begin
     for (int i = 0; i < 128; i++) begin
       peel_bits[i] = i < 64 && 7'(i) < defects && !root[i] && (!peel_after_valid || 7'(i) > peel_after);
     end
     peel_marks = first_two(peel_bits);
-    next1_next = 7'd0;
-    next2_next = 7'd0;
-    for (int i = 0; i < 64; i++) begin
-      if (peel_marks[i]) begin
-        next1_next = next1_next | 7'(i);
-      end
-      if (peel_marks[128 + i]) begin
-        next2_next = next2_next | 7'(i);
-      end
-    end
   end
+
+  assign next1_entry = select_entry(peel_marks[127:0]);
+  assign next2_entry = select_entry(peel_marks[255:128]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -494,12 +591,12 @@ module match_members (
       next1_found <= |peel_marks[127:0];
       next2_found <= |peel_marks[255:128];
     end
-    next1_index <= next1_next;
-    next1_kind <= entries[next1_next].kind;
-    next1_parent <= entries[next1_next].parent;
-    next2_index <= next2_next;
-    next2_kind <= entries[next2_next].kind;
-    next2_parent <= entries[next2_next].parent;
+    next1_select <= peel_marks[63:0];
+    next1_kind <= next1_entry.kind;
+    next1_parent <= next1_entry.parent;
+    next2_select <= peel_marks[191:128];
+    next2_kind <= next2_entry.kind;
+    next2_parent <= next2_entry.parent;
   end
 
 endmodule

@@ -17,17 +17,14 @@ module match_sequencer (
   input  logic         take_dropped,
   input  logic         take_bank,
   output logic         idle,
-  output logic         weights_in_use,
-  output logic         window_open,
-  input  logic         weights_ready,
 
   input  logic [9:0]   step_limit,
   input  logic [9:0]   peel_reserve,
 
-  // Weight cache fill
-  input  logic         weight_load,
-  input  logic [3:0]   weight_load_index,
-  input  logic [63:0]  weight_load_data,
+  // Weight bank reads, one with each edge read
+  output logic         weight_read,
+  output logic [7:0]   weight_address,
+  input  logic [63:0]  weight_read_data,
 
   // Node banks, of which the window's is enabled
   output logic         node_enable,
@@ -161,6 +158,8 @@ module match_sequencer (
   logic [1:0]   append_kind;
   logic [6:0]   append_parent;
   logic [2:0]   append_code;
+  logic [6:0]   append_grandparent;
+  logic [1:0]   append_parent_kind;
   logic         append_own;
   logic [6:0]   append_cluster;
   logic         append_active;
@@ -173,37 +172,42 @@ module match_sequencer (
   logic         grow;
   logic         relabel;
   logic         write_x;
-  logic [6:0]   write_x_index;
   logic [1:0]   write_x_kind;
   logic [6:0]   write_x_parent;
   logic [2:0]   write_x_code;
+  logic [6:0]   write_x_grandparent;
+  logic [1:0]   write_x_parent_kind;
   logic         write_y;
-  logic [6:0]   write_y_index;
   logic [2:0]   write_y_code;
   logic [6:0]   v_index;
+  logic [127:0] v_select;
   logic [6:0]   v_cluster;
   logic [3:0]   v_radius;
   logic         v_active;
   logic         v_bound;
+  logic [1:0]   v_kind;
+  logic [6:0]   v_parent;
   logic [7:0]   record;
+  logic [127:0] record_select;
   logic [6:0]   far_cluster;
   logic [3:0]   far_radius;
   logic         far_active;
   logic         far_bound;
-  logic [6:0]   a_index;
+  logic [1:0]   far_kind;
+  logic [6:0]   far_parent;
+  logic [127:0] a_select;
   logic [3:0]   a_row;
   logic [6:0]   a_check;
   logic [1:0]   a_kind;
-  logic [6:0]   a_parent;
   logic [2:0]   a_code;
-  logic [6:0]   b_index;
+  logic [127:0] b_select;
   logic [3:0]   b_row;
   logic [6:0]   b_check;
   logic [1:0]   b_kind;
   logic [6:0]   b_parent;
   logic [2:0]   b_code;
-  logic [1:0]   c_kind;
-  logic [6:0]   c_parent;
+  logic [6:0]   b_grandparent;
+  logic [1:0]   b_parent_kind;
   logic         visit_clear;
   logic         visit_restart;
   logic         visit_start;
@@ -223,11 +227,11 @@ module match_sequencer (
   logic         peel_after_valid;
   logic [6:0]   peel_after;
   logic         next1_found;
-  logic [6:0]   next1_index;
+  logic [63:0]  next1_select;
   logic [1:0]   next1_kind;
   logic [6:0]   next1_parent;
   logic         next2_found;
-  logic [6:0]   next2_index;
+  logic [63:0]  next2_select;
   logic [1:0]   next2_kind;
   logic [6:0]   next2_parent;
 
@@ -256,6 +260,8 @@ module match_sequencer (
     .append_kind      (append_kind),
     .append_parent    (append_parent),
     .append_code      (append_code),
+    .append_grandparent (append_grandparent),
+    .append_parent_kind (append_parent_kind),
     .append_own       (append_own),
     .append_cluster   (append_cluster),
     .append_active    (append_active),
@@ -264,10 +270,8 @@ module match_sequencer (
     .count            (member_count),
     .full             (members_full),
     .settle_v         (settle_v),
-    .settle_v_index   (v_index),
     .settle_v_code    (head.code),
     .settle_u         (settle_u),
-    .settle_u_record  (record),
     .settle_u_code    (head.far_code),
     .grow             (grow),
     .relabel          (relabel),
@@ -276,40 +280,42 @@ module match_sequencer (
     .relabel_active   (join_active),
     .relabel_bound    (join_bound),
     .write_x          (write_x),
-    .write_x_index    (write_x_index),
+    .write_x_index    (walk_x),
     .write_x_kind     (write_x_kind),
     .write_x_parent   (write_x_parent),
     .write_x_code     (write_x_code),
+    .write_x_grandparent (write_x_grandparent),
+    .write_x_parent_kind (write_x_parent_kind),
     .write_y          (write_y),
-    .write_y_index    (write_y_index),
-    .write_y_kind     (PARENT_MEMBER),
-    .write_y_parent   (write_x_index),
+    .write_y_index    (walk_y),
     .write_y_code     (write_y_code),
-    .v_index          (v_index),
+    .v_select         (v_select),
     .v_cluster        (v_cluster),
     .v_radius         (v_radius),
     .v_active         (v_active),
     .v_bound          (v_bound),
-    .far_record       (record),
+    .v_kind           (v_kind),
+    .v_parent         (v_parent),
+    .far_select       (record_select),
     .far_cluster      (far_cluster),
     .far_radius       (far_radius),
     .far_active       (far_active),
     .far_bound        (far_bound),
-    .a_index          (a_index),
+    .far_kind         (far_kind),
+    .far_parent       (far_parent),
+    .a_select         (a_select),
     .a_row            (a_row),
     .a_check          (a_check),
     .a_kind           (a_kind),
-    .a_parent         (a_parent),
     .a_code           (a_code),
-    .b_index          (b_index),
+    .b_select         (b_select),
     .b_row            (b_row),
     .b_check          (b_check),
     .b_kind           (b_kind),
     .b_parent         (b_parent),
     .b_code           (b_code),
-    .c_index          (b_parent),
-    .c_kind           (c_kind),
-    .c_parent         (c_parent),
+    .b_grandparent    (b_grandparent),
+    .b_parent_kind    (b_parent_kind),
     .visit_clear      (visit_clear),
     .visit_restart    (visit_restart),
     .visit_start      (visit_start),
@@ -330,11 +336,11 @@ module match_sequencer (
     .peel_after_valid (peel_after_valid),
     .peel_after       (peel_after),
     .next1_found      (next1_found),
-    .next1_index      (next1_index),
+    .next1_select     (next1_select),
     .next1_kind       (next1_kind),
     .next1_parent     (next1_parent),
     .next2_found      (next2_found),
-    .next2_index      (next2_index),
+    .next2_select     (next2_select),
     .next2_kind       (next2_kind),
     .next2_parent     (next2_parent)
   );
@@ -357,15 +363,15 @@ module match_sequencer (
   item_t        pending;
   logic [3:0]   pending_weight;
 
+  // Read each growth edge's weight word beside its node read, and take its weight as the word arrives
+  assign weight_read = issue && issued.kind == ITEM_CHECK;
+  assign weight_address = {patch, issued.weight_index[7:4]};
+  assign pending_weight = weight_read_data[4 * pending.weight_index[3:0] +: 4];
+
   match_edges u_edges (
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
-    .weight_load       (weight_load),
-    .weight_load_index (weight_load_index),
-    .weight_load_data  (weight_load_data),
-    .weight_index      (pending.weight_index),
-    .weight            (pending_weight),
     .list_write        (list_write),
     .list_block        (head.block[1:0]),
     .list_entries      (list_entries),
@@ -387,6 +393,19 @@ module match_sequencer (
     return {1'b0, row, 3'd0} + {3'd0, row, 1'b0} + {4'd0, check[6:3]};
   endfunction
 
+  function automatic logic [127:0] one_hot(logic [6:0] index);
+    return 128'd1 << index;
+  endfunction
+
+  // Decode a record, member index + 1, into a one-hot member select; a free node's record 0 selects none
+  function automatic logic [127:0] record_one_hot(logic [7:0] value);
+    logic [127:0] select;
+    for (int i = 0; i < 128; i++) begin
+      select[i] = value == 8'(i + 1);
+    end
+    return select;
+  endfunction
+
   // Pipeline of node reads: issued, registered at the pins, judged
   // A walk or an append's write freezes the whole pipeline, so the read issued beside the freezing judgement
   // lands in a second register.
@@ -398,15 +417,28 @@ module match_sequencer (
   logic         issue_read;
   logic         pending_valid;
   logic         head_valid;
-  logic [127:0] head_data;
+  logic [111:0] head_data;
   logic [3:0]   head_weight;
   logic         spare_valid;
   item_t        spare;
-  logic [127:0] spare_data;
+  logic [111:0] spare_data;
+  logic [7:0]   spare_record;
   logic [3:0]   spare_weight;
   logic [127:0] bank_read_data;
+  logic [111:0] arriving_data;
+  logic [7:0]   arriving_record;
 
+  // Select the far end's record as the word arrives, and decode it before the register, so that the judgement
+  // starts from a one-hot member select
   assign bank_read_data = bank ? node_read_data1 : node_read_data0;
+  assign arriving_record = bank_read_data[16 * pending.far_check[2:0] +: 8];
+
+  // Keep the low 14 bits of each entry, all that a list entry or a record uses
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      arriving_data[14 * i +: 14] = bank_read_data[16 * i +: 14];
+    end
+  end
   assign judge = head_valid && !holding;
 
   always_ff @(posedge clk) begin
@@ -446,10 +478,14 @@ module match_sequencer (
     if (spare_valid) begin
       head <= spare;
       head_data <= spare_data;
+      record <= spare_record;
+      record_select <= record_one_hot(spare_record);
       head_weight <= spare_weight;
     end else begin
       head <= pending;
-      head_data <= bank_read_data;
+      head_data <= arriving_data;
+      record <= arriving_record;
+      record_select <= record_one_hot(arriving_record);
       head_weight <= pending_weight;
     end
   end
@@ -464,7 +500,8 @@ module match_sequencer (
 
   always_ff @(posedge spare_clk) begin
     spare <= pending;
-    spare_data <= bank_read_data;
+    spare_data <= arriving_data;
+    spare_record <= arriving_record;
     spare_weight <= pending_weight;
   end
 
@@ -479,9 +516,6 @@ module match_sequencer (
   always_ff @(posedge pending_clk) begin
     pending <= issued;
   end
-
-  // Take the record of the judged item's far end; a record holds member index + 1, or 0 for a free node
-  assign record = head_data[16 * head.far_check[2:0] +: 8];
 
   // Judge the item at the head
   logic        head_node_item;
@@ -567,8 +601,8 @@ module match_sequencer (
   // Fill the table from the list words
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      block_nodes[11 * i +: 11] = head_data[16 * i +: 11];
-      list_entries[14 * i +: 14] = head_data[16 * i +: 14];
+      block_nodes[11 * i +: 11] = head_data[14 * i +: 11];
+      list_entries[14 * i +: 14] = head_data[14 * i +: 14];
     end
     if (defects - {head.block, 3'd0} >= 7'd8) begin
       block_count = 4'd8;
@@ -585,6 +619,8 @@ module match_sequencer (
     append_kind = append_node ? PARENT_NONE : PARENT_MEMBER;
     append_parent = v_index;
     append_code = head.far_code;
+    append_grandparent = v_parent;
+    append_parent_kind = v_kind;
     append_own = append_node;
     append_cluster = v_cluster;
     append_active = append_far && v_active;
@@ -600,20 +636,22 @@ module match_sequencer (
   logic [7:0]   recent_value [2];
   logic         write_due;
   logic [7:0]   write_address;
-  logic [127:0] write_data;
-  logic [127:0] merged_word;
+  logic [63:0]  write_data;
+  logic [63:0]  merged_word;
   logic [7:0]   appended_value;
 
   assign appended_value = member_count + 8'd1;
 
   always_comb begin
-    merged_word = head_data;
+    for (int i = 0; i < 8; i++) begin
+      merged_word[8 * i +: 8] = head_data[14 * i +: 8];
+    end
     for (int k = 1; k >= 0; k--) begin
       if (recent_valid[k] && recent_address[k] == head.address) begin
-        merged_word[16 * recent_slot[k] +: 16] = {8'd0, recent_value[k]};
+        merged_word[8 * recent_slot[k] +: 8] = recent_value[k];
       end
     end
-    merged_word[16 * head.far_check[2:0] +: 16] = {8'd0, appended_value};
+    merged_word[8 * head.far_check[2:0] +: 8] = appended_value;
   end
 
   logic write_clk;
@@ -663,10 +701,13 @@ module match_sequencer (
   always_ff @(posedge clk) begin
     if (rst) begin
       v_index <= 7'd0;
+      v_select <= 128'd1;
     end else if (visit_start) begin
       v_index <= visit_index;
+      v_select <= one_hot(visit_index);
     end else if (judge && head.kind == ITEM_ERASE_NODE) begin
       v_index <= free ? member_count[6:0] : 7'(record - 8'd1);
+      v_select <= free ? one_hot(member_count[6:0]) : record_select;
     end
   end
 
@@ -680,15 +721,23 @@ module match_sequencer (
   end
 
   // Walk a tree to re-root it, two members a cycle; the relabel is made in the first cycle
-  logic       walking;
-  logic       walk_first;
-  logic [6:0] walk_index;
-  logic [1:0] walk_carry_kind;
-  logic [6:0] walk_carry_parent;
-  logic [2:0] walk_carry_code;
-  logic       walk_more;
-  logic [2:0] x_back;
-  logic [2:0] y_back;
+  // Member x takes the carried parent and its parent y hangs from x. Each entry keeps its grandparent, so that
+  // the next pair is read from y's entry without a second look-up.
+  logic         walking;
+  logic         walk_first;
+  logic         peel_step;
+  logic [6:0]   walk_x;
+  logic [127:0] walk_x_select;
+  logic [6:0]   walk_y;
+  logic [127:0] walk_y_select;
+  logic [1:0]   walk_carry_kind;
+  logic [6:0]   walk_carry_parent;
+  logic [2:0]   walk_carry_code;
+  logic [6:0]   walk_carry_grandparent;
+  logic [1:0]   walk_carry_parent_kind;
+  logic         walk_more;
+  logic [2:0]   x_back;
+  logic [2:0]   y_back;
 
   // Reverse a member's tree edge: time codes swap, space codes come from the check table
   logic [1:0] x_other_code;
@@ -724,12 +773,12 @@ module match_sequencer (
 
   always_comb begin
     write_x = walking;
-    write_x_index = walk_index;
     write_x_kind = walk_carry_kind;
     write_x_parent = walk_carry_parent;
     write_x_code = walk_carry_code;
+    write_x_grandparent = walk_carry_grandparent;
+    write_x_parent_kind = walk_carry_parent_kind;
     write_y = walking && a_kind == PARENT_MEMBER;
-    write_y_index = a_parent;
     write_y_code = x_back;
   end
 
@@ -746,30 +795,36 @@ module match_sequencer (
     end
   end
 
+  // Start the walk at the judged member or at the far end, whose parents come from the judgement's look-ups
+  logic walk_from_v;
+
+  assign walk_from_v = bound_join_now || far_bound;
+
   always_ff @(posedge clk) begin
-    if (bound_join_now) begin
-      walk_index <= v_index;
-      walk_carry_kind <= PARENT_BOUND;
-      walk_carry_parent <= 7'd0;
-      walk_carry_code <= head.code;
+    if (join_now || bound_join_now) begin
+      walk_x <= walk_from_v ? v_index : 7'(record - 8'd1);
+      walk_x_select <= walk_from_v ? v_select : record_select;
+      walk_y <= walk_from_v ? v_parent : far_parent;
+      walk_y_select <= one_hot(walk_from_v ? v_parent : far_parent);
+      walk_carry_kind <= bound_join_now ? PARENT_BOUND : PARENT_MEMBER;
+      walk_carry_parent <= walk_from_v ? 7'(record - 8'd1) : v_index;
+      walk_carry_code <= walk_from_v ? head.code : head.far_code;
+      walk_carry_grandparent <= walk_from_v ? far_parent : v_parent;
+      walk_carry_parent_kind <= walk_from_v ? far_kind : v_kind;
       join_first <= v_cluster;
-      join_second <= v_cluster;
-      join_active <= 1'b0;
-      join_bound <= 1'b1;
-    end else if (join_now) begin
-      walk_index <= far_bound ? v_index : 7'(record - 8'd1);
+      join_second <= bound_join_now ? v_cluster : far_cluster;
+      join_active <= bound_join_now ? 1'b0 : new_active;
+      join_bound <= bound_join_now || v_bound || far_bound;
+    end else if (walking || peel_step) begin
+      walk_x <= b_parent;
+      walk_x_select <= one_hot(b_parent);
+      walk_y <= b_grandparent;
+      walk_y_select <= one_hot(b_grandparent);
       walk_carry_kind <= PARENT_MEMBER;
-      walk_carry_parent <= far_bound ? 7'(record - 8'd1) : v_index;
-      walk_carry_code <= far_bound ? head.code : head.far_code;
-      join_first <= v_cluster;
-      join_second <= far_cluster;
-      join_active <= new_active;
-      join_bound <= v_bound || far_bound;
-    end else if (walking) begin
-      walk_index <= b_parent;
-      walk_carry_kind <= PARENT_MEMBER;
-      walk_carry_parent <= a_parent;
+      walk_carry_parent <= walk_y;
       walk_carry_code <= y_back;
+      walk_carry_grandparent <= walk_x;
+      walk_carry_parent_kind <= PARENT_MEMBER;
     end
   end
 
@@ -836,7 +891,6 @@ module match_sequencer (
   logic       decide;
   logic       start_visit;
   logic       radius_step;
-  logic       weight_wait;
   logic       finish_growth;
   logic       mark_overrun;
   logic       start_erase;
@@ -851,7 +905,6 @@ module match_sequencer (
   always_comb begin
     start_visit = 1'b0;
     radius_step = 1'b0;
-    weight_wait = 1'b0;
     finish_growth = 1'b0;
     mark_overrun = 1'b0;
     start_erase = 1'b0;
@@ -869,8 +922,6 @@ module match_sequencer (
           mark_overrun = 1'b1;
         end else if (next_found) begin
           start_visit = 1'b1;
-        end else if (!weights_ready) begin
-          weight_wait = 1'b1;
         end else begin
           radius_step = 1'b1;
         end
@@ -967,13 +1018,13 @@ module match_sequencer (
       case (phase)
         PHASE_START: begin
           if (start_done) begin
-            phase <= finish_growth ? PHASE_PEEL : (decide || weight_wait) ? PHASE_GROW : PHASE_ERASE;
+            phase <= finish_growth ? PHASE_PEEL : decide ? PHASE_GROW : PHASE_ERASE;
           end
         end
         PHASE_ERASE: begin
           if (finish_growth) begin
             phase <= PHASE_PEEL;
-          end else if (decide || weight_wait) begin
+          end else if (decide) begin
             phase <= PHASE_GROW;
           end
         end
@@ -1027,7 +1078,7 @@ module match_sequencer (
         erase_stop <= 1'b1;
       end
       if (decide) begin
-        grow_decide <= radius_step || weight_wait;
+        grow_decide <= radius_step;
       end else if (judge && visit_over) begin
         grow_decide <= 1'b1;
       end
@@ -1050,21 +1101,19 @@ module match_sequencer (
   end
 
   // Peel: each defect walks its tree to the root, toggling two edges a cycle
-  logic       peel_walking;
-  logic       peel_started_last;
-  logic [6:0] peel_x;
-  logic [1:0] peel_kind;
-  logic [6:0] peel_y;
-  logic       peel_start;
-  logic       peel_step;
-  logic       peel_continue;
-  logic       step_x_valid;
-  logic [6:0] step_x;
-  logic [1:0] step_kind;
-  logic [6:0] step_y;
-  logic       second_edge;
-  logic       next_use_second;
-  logic       next_available;
+  logic         peel_walking;
+  logic         peel_started_last;
+  logic [1:0]   peel_kind;
+  logic         peel_start;
+  logic         peel_continue;
+  logic         step_x_valid;
+  logic [127:0] step_x;
+  logic [1:0]   step_kind;
+  logic [127:0] step_y;
+  logic         second_edge;
+  logic         next_use_second;
+  logic         next_available;
+  logic [5:0]   start_index;
 
   assign next_use_second = peel_started_last;
   assign next_available = next_use_second ? next2_found : next1_found;
@@ -1075,26 +1124,32 @@ module match_sequencer (
 
   always_comb begin
     if (peel_walking) begin
-      step_x = peel_x;
+      step_x = walk_x_select;
       step_kind = peel_kind;
-      step_y = peel_y;
+      step_y = walk_y_select;
     end else if (next_use_second) begin
-      step_x = next2_index;
+      step_x = {64'd0, next2_select};
       step_kind = next2_kind;
-      step_y = next2_parent;
+      step_y = one_hot(next2_parent);
     end else begin
-      step_x = next1_index;
+      step_x = {64'd0, next1_select};
       step_kind = next1_kind;
-      step_y = next1_parent;
+      step_y = one_hot(next1_parent);
+    end
+    start_index = 6'd0;
+    for (int i = 0; i < 64; i++) begin
+      if (step_x[i]) begin
+        start_index = start_index | 6'(i);
+      end
     end
   end
 
   // The walk ports serve the re-rooting walk in growth and the peel walk after it
-  assign a_index = (phase == PHASE_PEEL) ? step_x : walk_index;
-  assign b_index = (phase == PHASE_PEEL) ? step_y : a_parent;
+  assign a_select = (phase == PHASE_PEEL) ? step_x : walk_x_select;
+  assign b_select = (phase == PHASE_PEEL) ? step_y : walk_y_select;
 
   assign second_edge = step_kind == PARENT_MEMBER && b_kind != PARENT_NONE;
-  assign peel_continue = step_kind == PARENT_MEMBER && b_kind == PARENT_MEMBER && c_kind != PARENT_NONE;
+  assign peel_continue = step_kind == PARENT_MEMBER && b_kind == PARENT_MEMBER && b_parent_kind != PARENT_NONE;
 
   always_ff @(posedge clk) begin
     if (rst || take) begin
@@ -1107,16 +1162,14 @@ module match_sequencer (
       peel_started_last <= peel_start;
       if (peel_start) begin
         peel_after_valid <= 1'b1;
-        peel_after <= step_x;
+        peel_after <= {1'b0, start_index};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (peel_step) begin
-      peel_x <= b_parent;
-      peel_kind <= c_kind;
-      peel_y <= c_parent;
+      peel_kind <= b_parent_kind;
     end
   end
 
@@ -1219,11 +1272,11 @@ module match_sequencer (
     end
   end
 
-  // Count the steps: every cycle of the list, erasure and growth phases but the stalls and the last one,
-  // each peel step and each beat taken
+  // Count the steps: every cycle of the list, erasure and growth phases but the last one, each peel step and
+  // each beat taken
   logic counted;
 
-  assign counted = (phase == PHASE_START || phase == PHASE_ERASE || phase == PHASE_GROW) && !finish_growth && !weight_wait;
+  assign counted = (phase == PHASE_START || phase == PHASE_ERASE || phase == PHASE_GROW) && !finish_growth;
 
   always_ff @(posedge clk) begin
     if (rst || take) begin
@@ -1247,7 +1300,12 @@ module match_sequencer (
   // Drive the bank: list and node reads, and the write of an appended record
   assign node_enable = issue_read || write_due;
   assign node_write = write_due;
-  assign node_write_data = write_data;
+  // A record holds its member index + 1 in the low byte and zeros above
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      node_write_data[16 * i +: 16] = {8'd0, write_data[8 * i +: 8]};
+    end
+  end
 
   always_comb begin
     if (write_due) begin
@@ -1309,8 +1367,6 @@ module match_sequencer (
   assign window_dropped = dropped;
 
   assign idle = phase == PHASE_IDLE;
-  assign weights_in_use = phase == PHASE_GROW;
-  assign window_open = phase == PHASE_START || phase == PHASE_ERASE || phase == PHASE_GROW;
 
   // Keep the pipeline within its two registers, and every merged write within the two writes remembered
   pipeline_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0)
