@@ -289,15 +289,13 @@ module match_engine (
 
   assign serve = weight_request && !weight_done && !initializing && !core_weight_read;
 
+  // Put the engine's read last in the select, since its address comes late from the edge description
   always_comb begin
     weight_enable = initializing || core_weight_read || serve;
     weight_write_enable = initializing || (serve && weight_write);
-    weight_bank_address = weight_address;
-    weight_bank_write_data = weight_write_data;
-    if (initializing) begin
-      weight_bank_address = init_address;
-      weight_bank_write_data = WEIGHT_RESET;
-    end else if (core_weight_read) begin
+    weight_bank_address = initializing ? init_address : weight_address;
+    weight_bank_write_data = initializing ? WEIGHT_RESET : weight_write_data;
+    if (core_weight_read) begin
       weight_bank_address = core_weight_address;
     end
   end
@@ -448,6 +446,15 @@ module match_engine (
     end
   end
 
+  // Keep each bank's wait a cycle ahead, counted to the next cycle, so that the take only selects it
+  logic [15:0] bank_wait [2];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      bank_wait[b] <= now + 16'd1 - bank_time[b];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       window_emitted <= 1'b0;
@@ -466,7 +473,7 @@ module match_engine (
       window_cycles_valid <= beat_last_accepted && emission_pending && !emitted_dropped;
       window_cycles <= cycle_count;
       window_wait_valid <= take && !bank_dropped[engine_bank];
-      window_wait <= now - bank_time[engine_bank];
+      window_wait <= bank_wait[engine_bank];
     end
   end
 

@@ -39,10 +39,13 @@ module match_members (
   // Radius step of every active member
   input  logic         grow,
 
-  // Relabel of two clusters, or of one joined to the boundary
-  input  logic         relabel,
+  // Relabel of two clusters, or of one joined to the boundary: the members are found at the judgement and
+  // relabelled in the walk's first cycle
+  input  logic         relabel_find,
   input  logic [6:0]   relabel_first,
   input  logic [6:0]   relabel_second,
+  input  logic         relabel_find_active,
+  input  logic         relabel,
   input  logic         relabel_active,
   input  logic         relabel_bound,
 
@@ -100,6 +103,7 @@ module match_members (
   // Next two members to visit, registered
   output logic         first_found,
   output logic [6:0]   first_index,
+  output logic [7:0]   first_record,
   output logic [3:0]   first_row,
   output logic [6:0]   first_check,
   output logic [5:0]   first_settled,
@@ -109,18 +113,13 @@ module match_members (
   output logic [6:0]   second_check,
   output logic [5:0]   second_settled,
 
-  // Next two defects with a tree edge, registered with their parents
+  // Next defect with a tree edge to peel, registered with its parent
   input  logic [6:0]   defects,
-  input  logic         peel_after_valid,
-  input  logic [6:0]   peel_after,
-  output logic         next1_found,
-  output logic [63:0]  next1_select,
-  output logic [1:0]   next1_kind,
-  output logic [6:0]   next1_parent,
-  output logic         next2_found,
-  output logic [63:0]  next2_select,
-  output logic [1:0]   next2_kind,
-  output logic [6:0]   next2_parent
+  input  logic [63:0]  peel_taken,
+  output logic         next_found,
+  output logic [63:0]  next_select,
+  output logic [1:0]   next_kind,
+  output logic [6:0]   next_parent
 );
 
   localparam logic [1:0] PARENT_MEMBER = 2'd0;
@@ -200,19 +199,44 @@ module match_members (
     return {1'b0, row == 4'd0, !four, !four, 2'b00};
   endfunction
 
-  // Find the relabelled members, whose active flag the candidates below see in the same cycle
+  // Find the members of the two clusters at the judgement and register them, so that the relabel and the
+  // candidates below, which see its active flags in the same cycle, start from registers
+  // No append meets a join, so the active flags held beside the found members stay current until the relabel.
+  logic [127:0] relabel_members;
   logic [127:0] relabel_hit;
+  logic [127:0] relabelled_active;
   logic [127:0] active_soon;
   logic [6:0]   relabel_keep;
 
-  assign relabel_keep = (relabel_first < relabel_second) ? relabel_first : relabel_second;
+  // Give the candidates their own copy of the relabel cycle, away from the entries' fanout
+  logic relabel_early;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      relabel_early <= 1'b0;
+    end else begin
+      relabel_early <= relabel_find;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (relabel_find) begin
+      relabel_keep <= (relabel_first < relabel_second) ? relabel_first : relabel_second;
+      for (int i = 0; i < 128; i++) begin
+        relabel_members[i] <= present[i]
+                              && (entries[i].cluster == relabel_first || entries[i].cluster == relabel_second);
+        relabelled_active[i] <= (present[i]
+                                 && (entries[i].cluster == relabel_first || entries[i].cluster == relabel_second))
+                                ? relabel_find_active : active[i];
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 128; i++) begin
-      relabel_hit[i] = relabel && present[i]
-                       && (entries[i].cluster == relabel_first || entries[i].cluster == relabel_second);
-      active_soon[i] = relabel_hit[i] ? relabel_active : active[i];
+      relabel_hit[i] = relabel && relabel_members[i];
     end
+    active_soon = relabel_early ? relabelled_active : active;
   end
 
   // Drive the write buses: one per slot of eight for the block writes and appends, one for the walk's x and
@@ -560,6 +584,7 @@ module match_members (
       second_found <= |second_onehot;
     end
     first_index <= first_index_next;
+    first_record <= {1'b0, first_index_next} + 8'd1;
     {first_row, first_check} <= first_node_next;
     first_settled <= first_settled_next;
     second_index <= second_index_next;
@@ -567,36 +592,38 @@ module match_members (
     second_settled <= second_settled_next;
   end
 
-  // Find the next two defects whose trees have an edge to peel
+  // Find the next defect whose tree has an edge to peel, among those whose walk has not started
+  logic [63:0]  peel_left;
   logic [127:0] peel_bits;
   logic [255:0] peel_marks;
-  entry_t       next1_entry;
-  entry_t       next2_entry;
+  entry_t       next_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      peel_left <= '1;
+    end else begin
+      peel_left <= peel_left & ~peel_taken;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 128; i++) begin
-      peel_bits[i] = i < 64 && 7'(i) < defects && !root[i] && (!peel_after_valid || 7'(i) > peel_after);
+      peel_bits[i] = i < 64 && 7'(i) < defects && !root[i] && peel_left[i % 64] && !peel_taken[i % 64];
     end
     peel_marks = first_two(peel_bits);
   end
 
-  assign next1_entry = select_entry(peel_marks[127:0]);
-  assign next2_entry = select_entry(peel_marks[255:128]);
+  assign next_entry = select_entry(peel_marks[127:0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      next1_found <= 1'b0;
-      next2_found <= 1'b0;
+      next_found <= 1'b0;
     end else begin
-      next1_found <= |peel_marks[127:0];
-      next2_found <= |peel_marks[255:128];
+      next_found <= |peel_marks[127:0];
     end
-    next1_select <= peel_marks[63:0];
-    next1_kind <= next1_entry.kind;
-    next1_parent <= next1_entry.parent;
-    next2_select <= peel_marks[191:128];
-    next2_kind <= next2_entry.kind;
-    next2_parent <= next2_entry.parent;
+    next_select <= peel_marks[63:0];
+    next_kind <= next_entry.kind;
+    next_parent <= next_entry.parent;
   end
 
 endmodule

@@ -216,6 +216,7 @@ module match_sequencer (
   logic         any_active;
   logic         first_found;
   logic [6:0]   first_index;
+  logic [7:0]   first_record;
   logic [3:0]   first_row_node;
   logic [6:0]   first_check;
   logic [5:0]   first_settled;
@@ -224,20 +225,13 @@ module match_sequencer (
   logic [3:0]   second_row_node;
   logic [6:0]   second_check;
   logic [5:0]   second_settled;
-  logic         peel_after_valid;
-  logic [6:0]   peel_after;
-  logic         next1_found;
-  logic [63:0]  next1_select;
-  logic [1:0]   next1_kind;
-  logic [6:0]   next1_parent;
-  logic         next2_found;
-  logic [63:0]  next2_select;
-  logic [1:0]   next2_kind;
-  logic [6:0]   next2_parent;
+  logic [63:0]  peel_taken;
+  logic         next_found_peel;
+  logic [63:0]  next_select;
+  logic [1:0]   next_kind;
+  logic [6:0]   next_parent;
 
   // Relabel registered at the judgement and made in the first cycle of the walk
-  logic [6:0]   join_first;
-  logic [6:0]   join_second;
   logic         join_active;
   logic         join_bound;
 
@@ -274,9 +268,11 @@ module match_sequencer (
     .settle_u         (settle_u),
     .settle_u_code    (head.far_code),
     .grow             (grow),
+    .relabel_find     (join_now || bound_join_now),
+    .relabel_first    (v_cluster),
+    .relabel_second   (bound_join_now ? v_cluster : far_cluster),
+    .relabel_find_active (!bound_join_now && new_active),
     .relabel          (relabel),
-    .relabel_first    (join_first),
-    .relabel_second   (join_second),
     .relabel_active   (join_active),
     .relabel_bound    (join_bound),
     .write_x          (write_x),
@@ -324,6 +320,7 @@ module match_sequencer (
     .any_active       (any_active),
     .first_found      (first_found),
     .first_index      (first_index),
+    .first_record     (first_record),
     .first_row        (first_row_node),
     .first_check      (first_check),
     .first_settled    (first_settled),
@@ -333,16 +330,11 @@ module match_sequencer (
     .second_check     (second_check),
     .second_settled   (second_settled),
     .defects          (defects),
-    .peel_after_valid (peel_after_valid),
-    .peel_after       (peel_after),
-    .next1_found      (next1_found),
-    .next1_select     (next1_select),
-    .next1_kind       (next1_kind),
-    .next1_parent     (next1_parent),
-    .next2_found      (next2_found),
-    .next2_select     (next2_select),
-    .next2_kind       (next2_kind),
-    .next2_parent     (next2_parent)
+    .peel_taken       (peel_taken),
+    .next_found       (next_found_peel),
+    .next_select      (next_select),
+    .next_kind        (next_kind),
+    .next_parent      (next_parent)
   );
 
   // Edge descriptions, erased edges and weights
@@ -769,7 +761,7 @@ module match_sequencer (
   assign y_back = (b_code == 3'd4) ? 3'd5 : (b_code == 3'd5) ? 3'd4 : {1'b0, y_other_code};
 
   assign walk_more = a_kind == PARENT_MEMBER && b_kind == PARENT_MEMBER;
-  assign relabel = walking && walk_first;
+  assign relabel = walk_first;
 
   always_comb begin
     write_x = walking;
@@ -811,8 +803,6 @@ module match_sequencer (
       walk_carry_code <= walk_from_v ? head.code : head.far_code;
       walk_carry_grandparent <= walk_from_v ? far_parent : v_parent;
       walk_carry_parent_kind <= walk_from_v ? far_kind : v_kind;
-      join_first <= v_cluster;
-      join_second <= bound_join_now ? v_cluster : far_cluster;
       join_active <= bound_join_now ? 1'b0 : new_active;
       join_bound <= bound_join_now || v_bound || far_bound;
     end else if (walking || peel_step) begin
@@ -845,7 +835,7 @@ module match_sequencer (
   // Tell the correction that the next member's candidates need for the judgement made this cycle
   logic       correct_valid;
   logic [7:0] correct_record;
-  logic [2:0] correct_code;
+  logic [5:0] correct_mask;
 
   always_ff @(posedge clk) begin
     if (rst || take) begin
@@ -857,7 +847,7 @@ module match_sequencer (
 
   always_ff @(posedge clk) begin
     correct_record <= record;
-    correct_code <= head.far_code;
+    correct_mask <= 6'(1) << head.far_code;
   end
 
   // Choose the next member to visit: the first candidate, unless the last judgement settled its last edge
@@ -870,8 +860,8 @@ module match_sequencer (
   logic [6:0] next_check;
   logic [5:0] next_pending;
 
-  assign first_hit = correct_valid && correct_record == {1'b0, first_index} + 8'd1;
-  assign first_settled_now = first_settled | (first_hit ? 6'(1) << correct_code : 6'd0);
+  assign first_hit = correct_valid && correct_record == first_record;
+  assign first_settled_now = first_settled | (first_hit ? correct_mask : 6'd0);
   assign first_gone = &first_settled_now;
   assign next_found = first_gone ? second_found : first_found;
   assign next_index = first_gone ? second_index : first_index;
@@ -1102,7 +1092,6 @@ module match_sequencer (
 
   // Peel: each defect walks its tree to the root, toggling two edges a cycle
   logic         peel_walking;
-  logic         peel_started_last;
   logic [1:0]   peel_kind;
   logic         peel_start;
   logic         peel_continue;
@@ -1111,42 +1100,39 @@ module match_sequencer (
   logic [1:0]   step_kind;
   logic [127:0] step_y;
   logic         second_edge;
-  logic         next_use_second;
-  logic         next_available;
-  logic [5:0]   start_index;
 
-  assign next_use_second = peel_started_last;
-  assign next_available = next_use_second ? next2_found : next1_found;
-  assign peel_start = phase == PHASE_PEEL && !peel_walking && next_available && !peel_over;
+  assign peel_start = phase == PHASE_PEEL && !peel_walking && next_found_peel && !peel_over;
   assign step_x_valid = peel_walking || peel_start;
   assign peel_step = phase == PHASE_PEEL && step_x_valid && !peel_over;
   assign peel_end = phase == PHASE_PEEL && !peel_step;
+  assign peel_taken = peel_start ? next_select : 64'd0;
+
+  // Select the walk registers unless a peel walk starts, by a register so that the select is early
+  logic peel_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst || take) begin
+      peel_idle <= 1'b0;
+    end else begin
+      peel_idle <= (phase == PHASE_PEEL || finish_growth) && !(peel_step && peel_continue) && !peel_end;
+    end
+  end
 
   always_comb begin
-    if (peel_walking) begin
+    if (peel_idle) begin
+      step_x = {64'd0, next_select};
+      step_kind = next_kind;
+      step_y = one_hot(next_parent);
+    end else begin
       step_x = walk_x_select;
       step_kind = peel_kind;
       step_y = walk_y_select;
-    end else if (next_use_second) begin
-      step_x = {64'd0, next2_select};
-      step_kind = next2_kind;
-      step_y = one_hot(next2_parent);
-    end else begin
-      step_x = {64'd0, next1_select};
-      step_kind = next1_kind;
-      step_y = one_hot(next1_parent);
-    end
-    start_index = 6'd0;
-    for (int i = 0; i < 64; i++) begin
-      if (step_x[i]) begin
-        start_index = start_index | 6'(i);
-      end
     end
   end
 
   // The walk ports serve the re-rooting walk in growth and the peel walk after it
-  assign a_select = (phase == PHASE_PEEL) ? step_x : walk_x_select;
-  assign b_select = (phase == PHASE_PEEL) ? step_y : walk_y_select;
+  assign a_select = step_x;
+  assign b_select = step_y;
 
   assign second_edge = step_kind == PARENT_MEMBER && b_kind != PARENT_NONE;
   assign peel_continue = step_kind == PARENT_MEMBER && b_kind == PARENT_MEMBER && b_parent_kind != PARENT_NONE;
@@ -1154,16 +1140,8 @@ module match_sequencer (
   always_ff @(posedge clk) begin
     if (rst || take) begin
       peel_walking <= 1'b0;
-      peel_started_last <= 1'b0;
-      peel_after_valid <= 1'b0;
-      peel_after <= 7'd0;
     end else begin
       peel_walking <= peel_step && peel_continue;
-      peel_started_last <= peel_start;
-      if (peel_start) begin
-        peel_after_valid <= 1'b1;
-        peel_after <= {1'b0, start_index};
-      end
     end
   end
 
