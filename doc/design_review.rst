@@ -6,7 +6,8 @@ it and who worked concrete cases through it. A second reading of the plan and
 the requirements found five more cases (D1 to D5). The revised matching
 engine (specification, "Revised matching engine") was reviewed the same way
 before its RTL, with the requirements and the specification alone, and its
-findings are rows E1 to E8. The rows that name a revised-engine testbench
+findings are rows E1 to E8. A second reviewer read the section after those
+fixes and found rows E9 to E12. The rows that name a revised-engine testbench
 case are not covered yet, because that RTL does not exist yet. Each row gives the failing
 case, its severity, what was changed, and the testbench run or layout run
 that covers it. Runs are named as in the testbench's table
@@ -290,3 +291,36 @@ that covers it. Runs are named as in the testbench's table
        a new entry
      - Model test ``test_measurement_error_steps``, which counts ``W`` of a
        window by hand
+   * - E9
+     - Two appends into one node word on consecutive steps: the second write
+       was built from a copy read before the first, so the first record went
+       back to 0, the node was appended twice and the tree stopped spanning
+     - high
+     - Every record write merges the word as read with the records written
+       to it since (at most the two writes before it), as the engine above
+       does for its node writes (R13)
+     - A revised-engine testbench case with a lone defect whose neighbours
+       share a word, and an erased edge inside one word (not written yet)
+   * - E10
+     - A pipeline that judges in the step of a record write, or starts the
+       next erased edge's reads early, reached a lower ``W`` than the rules,
+       so the RTL and the model could disagree near the guard
+     - medium
+     - A record write takes the port for a step in which a visit judges
+       nothing, and the next erased edge's reads start after the last step
+       of the one before
+     - Model test ``test_measurement_error_steps``, and the RTL's step count
+       compared with the model on every window (not run yet)
+   * - E11
+     - With ``PEEL_RESERVE`` at 0 and ``STEP_LIMIT`` at 600 an overrun
+       window could end at ``W = 675``, past 660 cycles
+     - low
+     - The bound on ``W`` is stated for ``STEP_LIMIT`` at most 640 and
+       ``STEP_LIMIT - PEEL_RESERVE`` at most 570; the reset values give 611
+     - ``step_limit`` run (reset values; other values not run)
+   * - E12
+     - An erased edge past the 32-edge list was judged at weight 0 by one
+       reading and at its programmed weight by another
+     - low
+     - Every judgement in growth takes the programmed weight
+     - Model tests of the revised engine

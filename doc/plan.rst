@@ -465,7 +465,18 @@ Node reads. The node bank's read data is registered at the macro pins and
 judged in the following cycle, so a read issued in one step is judged two
 steps later. A read's address comes from registers (the member's node, the
 edge code and a table of each check's space neighbours), never from read
-data, so reads can be issued before earlier ones are judged.
+data, so reads can be issued before earlier ones are judged. The data of
+reads in flight is held while a walk or a record write stalls the
+judgements. An edge to ``B`` takes its read step like any other, with no
+node read. The weight of every judgement is the programmed one (0 in the
+erasure phase), taken from the window's weight registers as above.
+
+Record writes. A record write takes the bank's port for a step. In a visit
+nothing is judged in that step, and in the erasure phase the record of a new
+node ``a`` is written in the step that judges the far end. The bank has no write mask, so the word is built from the
+copy that was read, merged with every record written to the same word since
+that read (at most the two writes before it), because eight records share a
+word and two appends into one word can follow each other.
 
 Start. The engine reads the defect list and then the edge list a word a
 step. The defects enter the table at their list positions as the words
@@ -483,7 +494,7 @@ with ``r`` the radii:
 * ``u`` outside every cluster: if ``r(v) >= w``, ``u`` is appended with tree
   parent ``v``, the edge's code seen from ``u``, ``v``'s cluster and radius 0,
   and both ends of the edge are settled. Its record is written in the next
-  step, which delays every later read by one (1 step). If the table is full,
+  step (1 step). If the table is full,
   the window is marked overrun and growth ends.
 * ``u`` in ``v``'s cluster: both ends are settled.
 * ``u`` in another cluster: if ``r(v) + r(u) >= w``, both ends are settled and
@@ -497,7 +508,7 @@ joined to ``B``, ``v``'s tree is re-rooted at ``v`` and hung from ``u``; else
 ``u``'s tree is re-rooted at ``u`` and hung from ``v``. Re-rooting walks from
 the member to its tree root and reverses each tree edge, two members a step,
 so a walk over ``L`` members (the start included) costs ``ceil(L / 2)``
-steps. The joined cluster takes the lower number, its parity is the
+steps, for a join to ``B`` as for any other. The joined cluster takes the lower number, its parity is the
 exclusive or of the two, and it is joined to ``B`` if either was. The
 relabel is made in the walk's first step, and the next judgement waits for
 the walk, so it sees the joined cluster. When two clusters that are both
@@ -507,7 +518,8 @@ its own ``BOUND`` edge, and the joined tree keeps the other one.
 Erasures. Before each listed edge ``(a, code)``, if
 ``W + PEEL_RESERVE + 3 > STEP_LIMIT`` the window is marked overrun and the
 rest of the edges and all growth are skipped. Node ``a`` and the far end are
-read in two steps and judged in the next two (4 steps). If ``a`` is outside
+read in two steps and judged in the next two (4 steps), and the reads of the
+next edge start only after this edge's last step. If ``a`` is outside
 every cluster it is appended as an even cluster of its own before the far
 end is judged, and its record is written beside the second judgement; if the
 table is full, the window is marked overrun and growth is skipped. The far
@@ -532,8 +544,8 @@ Growth. Iterations repeat while any member is active:
 Peeling. Each member with its defect bit set, in index order, walks its tree
 from itself to the tree root and toggles every edge on the way, the edge to
 ``B`` included. Each walk toggles two edges a step, so a walk of ``T`` edges
-costs ``ceil(T / 2)`` steps and a defect that is its own tree root costs
-none. Before each step, if ``W + 3 > STEP_LIMIT`` the window is marked
+costs ``ceil(T / 2)`` steps. A defect that is its own tree root costs none,
+and one that hangs from ``B`` has ``T = 1``. Before each step, if ``W + 3 > STEP_LIMIT`` the window is marked
 overrun and peeling ends. Toggling is as for the engine above.
 
 Output. Three beats (3 steps), as above.
@@ -541,10 +553,21 @@ Output. Three beats (3 steps), as above.
 The step limit stays as a guard, with the same registers and reset values.
 Growth is checked against it only between visits, so ``W`` can pass the
 guard by one visit: at most six judgements, two steps of latency and the
-walks of up to six joins, whose trees hold at most 127 members in all
-(67 steps), 75 steps together. With the reset values (600 and 64) growth
-ends by ``W = 608``, peeling is then skipped, and the output ends by 611,
-within 660 cycles when ``corr_ready`` is high.
+walks of up to six joins over at most 128 members in all (67 steps), 75
+steps together. Growth therefore ends by ``STEP_LIMIT - PEEL_RESERVE + 72``,
+and peeling by ``STEP_LIMIT - 2``, and the output adds 3. With the reset
+values (600 and 64) that is 611, within 660 cycles when ``corr_ready`` is
+high. The bound holds while ``STEP_LIMIT`` is at most 640 and
+``STEP_LIMIT - PEEL_RESERVE`` at most 570; other values leave it to the
+programmer. A window whose growth passes the guard is emitted with the
+overrun mark even if it has finished.
+
+Visit order. The next member is chosen in the step after the previous
+visit's last judgement, from the table as that judgement left it, and its
+first read is issued in the same step. That path (the choice among 128
+entries, the node look-up, the neighbour table and the address select) must
+fit one period. The RTL may make the choice earlier, as long as the member
+chosen and ``W`` stay as defined here.
 
 Cost. Each table entry grows from 23 to 43 bits, 2,560 more registers, and
 the one-cycle relabel, the radius increment of every entry, the choice of

@@ -18,7 +18,7 @@ from model.workload import Workload  # noqa: E402
 UNCAPPED = 20000
 PHASES = {
     "first": ("start", "erase", "grow_find", "grow_even", "grow_odd", "join", "peel", "output"),
-    "revised": ("start", "erase", "iterate", "visit", "check", "peel", "output"),
+    "revised": ("start", "erase", "iterate", "check", "visit", "append", "walk", "peel", "output"),
 }
 ENGINES = {"first": MatchingEngine, "revised": RevisedEngine}
 # The testbench's workload run decodes the first 48 windows of seed 11

@@ -105,8 +105,11 @@ class RevisedEngine:
         path = [start]
         while self.parent[path[-1]] >= 0:
             path.append(self.parent[path[-1]])
+        outer = self.phase
+        self.phase = "walk"
         for first in range(0, len(path), WALK_WIDTH):
             self.step("walk", path[first])
+        self.phase = outer
 
         # Reverse the tree edges from the old root down
         for i in range(len(path) - 1, 0, -1):
@@ -162,7 +165,10 @@ class RevisedEngine:
                 self.stopped = True
                 return
             far = self.append(edge.far, member, edge.reverse, False, self.cluster[member])
+            outer = self.phase
+            self.phase = "append"
             self.step("write", edge.far, far + 1)
+            self.phase = outer
             self.settle(member, code)
             self.settle(far, edge.reverse)
             return

@@ -45,32 +45,39 @@ Revised engine
 --------------
 
 The revised engine (specification, "Revised matching engine";
-``model/revised_engine.py``) keeps each member's cluster, radius, wake radius
+``model/revised_engine.py``) keeps each member's cluster, radius, active bit
 and settled edges in the table, so that no find reads the node bank, and it
-visits only active members that have an edge left to decide. At the
-workload's rates 17.92% of the windows overrun, and 0.19% without leakage.
-With the limits lifted a window needs 359 steps on average (median 274, 99th
-percentile 1,357, maximum 2,965):
+visits only active members that have an edge left to decide. Its node reads
+are judged two steps after they are issued, as the review required for the
+period (design review, E2). At the workload's rates 19.99% of the windows
+overrun, and 0.64% without leakage. With the limits lifted a window needs
+408 steps on average (median 299, 99th percentile 1,634, maximum 3,510):
 
 =========================  =======  ======
 Phase                      Steps    Share
 =========================  =======  ======
-defects appended           9.1      2.5%
-erased edges               31.0     8.6%
-iterations                 3.1      0.9%
-visits                     42.7     11.9%
-checks, appends, walks     236.8    65.9%
-peeling                    33.8     9.4%
-output                     3.0      0.8%
+list words                 8.1      2.0%
+erased edges               31.2     7.6%
+iterations                 3.1      0.8%
+judged edges               182.5    44.7%
+read latency of visits     89.0     21.8%
+appends                    31.2     7.7%
+walks                      26.1     6.4%
+peeling                    33.7     8.3%
+output                     3.0      0.7%
 =========================  =======  ======
 
-Of the 7,352 windows that needed at most 1,300 steps on the first engine,
-179 still overrun on the revised engine, most of them at the defect or edge
-list limit. In the workload run's 48 windows the revised engine overruns 6
-times (27 on the first engine), and without leakage 0 times (4). The six
-need 132 to 229 members and 730 to 1,380 steps with the limits lifted: they
-hold leaked data qubits that stay unflagged for several rounds, whose
-columns of random defects grow into clusters with a large surface.
+Of the 7,352 windows that needed at most 1,300 steps on the first engine, 22
+still overrun on the revised engine. In the workload run's 48 windows the
+revised engine overruns 7 times (27 on the first engine), and without
+leakage 0 times (4). With the limits lifted six of the seven need 132 to
+229 members and 815 to 1,596 steps, and two of them also list more than 64
+defects; the seventh needs 601 steps. They hold leaked data qubits that stay
+unflagged for several rounds, whose columns of random defects grow into
+clusters with a large surface. Two steps of read latency on each of
+about 45 visits a window are the largest cost that the pipeline adds; a
+choice of the next member that overlaps the last judgements would save most
+of them.
 
 Variants
 --------
@@ -82,19 +89,19 @@ that remains:
 =========================================  ==========  ============
 Variant                                    Overrun     Workload run
 =========================================  ==========  ============
-one node read a step, 128 members, lists   17.92%      6 of 48
+one node read a step, 128 members, lists   19.99%      7 of 48
 of 64 defects and 32 edges (specified)
-two node reads a step (both banks hold     13.07%      6 of 48
+two node reads a step (both banks hold     13.60%      6 of 48
 the window), 128 members
-two node reads a step, 256 members, lists  8.10%       5 of 48
+two node reads a step, 256 members, lists  12.69%      6 of 48
 of 128 defects and 64 edges
 =========================================  ==========  ============
 
 None reaches the goal of no overrun in the workload run. The second needs
 the loader to stop clearing the idle bank between windows, and the third
-doubles the member table to about 11,500 registers, more than the fixed
-outline holds. The specified engine takes the first row. The workload run
-is expected to print ``window_overruns 6`` with it, and the miss stays in
+also doubles the member table to about 11,000 registers, more than the
+fixed outline holds. The specified engine takes the first row. The workload
+run is expected to print ``window_overruns 7`` with it, and the miss stays in
 ``signoff/pending`` with this cause.
 
 What was not run
