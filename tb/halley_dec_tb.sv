@@ -40,6 +40,7 @@ module halley_dec_tb;
   localparam logic [7:0] OP_TEST_MODE        = 8'h1F;
   localparam logic [7:0] OP_CFG_RESET_HELD   = 8'h20;
   localparam logic [7:0] OP_EXPECT_KEPT      = 8'h21;
+  localparam logic [7:0] OP_OVERRUN_FIGURE   = 8'h22;
 
   // Register addresses
   localparam logic [15:0] ADDR_CTRL         = 16'h0001;
@@ -172,6 +173,7 @@ module halley_dec_tb;
   int          segment_drops = 0;
   int          segment_lost = 0;
   int          segment_overruns = 0;
+  int          run_overruns = 0;
   logic [127:0] window_header = '0;
   int          pending_base = 0;
   int          pending_count = 0;
@@ -685,7 +687,10 @@ module halley_dec_tb;
       patch = header[3:0];
       dropped_last[patch] = (window_mode == 2);
       if (window_mode == 2) segment_drops++;
-      if (window_header[40]) segment_overruns++;
+      if (window_header[40]) begin
+        segment_overruns++;
+        run_overruns++;
+      end
       window_last_time[window_index] = core_cycle + 1;
       segment_received++;
       windows_checked++;
@@ -828,6 +833,18 @@ module halley_dec_tb;
     if (status[1] !== (missing > 0))
       fail($sformatf("STATUS.dropped is %b with %0d dropped and %0d lost windows", status[1], segment_drops,
                      segment_lost));
+  endtask
+
+  // Count the windows that ended with the overrun mark, and hold OVERRUN_COUNT to that count
+  task automatic overrun_figure();
+    logic [31:0] count;
+    read_register(ADDR_OVERRUN_COUNT, count);
+    report($sformatf("[%0d] %0d of %0d windows ended with the overrun mark, OVERRUN_COUNT reads %0d", core_cycle,
+             run_overruns, windows_checked, count[15:0]));
+    if (count[15:0] != segment_overruns[15:0])
+      fail($sformatf("OVERRUN_COUNT reads %0d but %0d windows since the last core reset arrived marked overrun",
+                     count[15:0], segment_overruns));
+    report($sformatf("FIGURE window_overruns %0d", run_overruns));
   endtask
 
   // Print what the ports show of the throughput
@@ -990,6 +1007,7 @@ module halley_dec_tb;
                            window_last_time[b] - window_last_time[b - 1], b - 1, c));
         end
         OP_PORT_STATS: port_stats();
+        OP_OVERRUN_FIGURE: overrun_figure();
         OP_NOTE: add_note(command[119:0], 1'b0);
         OP_NOTE_END: add_note(command[119:0], 1'b1);
         OP_WATCHDOG: watchdog_cycles = longint'(b);

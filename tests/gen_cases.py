@@ -81,6 +81,7 @@ OP_TEST_MODE_RESET = 0x1E
 OP_TEST_MODE = 0x1F
 OP_CFG_RESET_HELD = 0x20
 OP_EXPECT_KEPT = 0x21
+OP_OVERRUN_FIGURE = 0x22
 
 # Correction link modes
 READY_LOW = 0
@@ -403,6 +404,8 @@ def case_workload():
     case.figure(FIGURE_WINDOW, WINDOW_CYCLES_MAX, WINDOW_LIMIT, line=True)
     case.figure(FIGURE_WINDOW_WAIT, WINDOW_WAIT_MAX, WAIT_ROUNDS * WORKLOAD_ROUND_CYCLES, line=True)
     case.figure(FIGURE_LATENCY, ANCILLA_LATENCY_MAX, LATENCY_LIMIT, line=True)
+    case.emit(OP_OVERRUN_FIGURE)
+    case.cycles += 40
     case.emit(OP_PORT_STATS)
     return case
 
