@@ -474,6 +474,13 @@ Each macro stands behind a wrapper (``sram_256x64``, ``sram_256x128``,
 word built from the latest copy of that word. After a core reset the
 initialization writes all 256 words of every bank in 256 cycles.
 
+A macro is enabled only in a cycle in which it is read or written for an
+update, a window or a register access. No macro is enabled while its domain
+is in reset, and none while the block is idle, that is once every update of
+the last round has been written, every closed window has left and no
+register access is in flight. An idle block's SRAMs then draw no access
+power.
+
 Units
 -----
 

@@ -41,6 +41,7 @@ module halley_dec_tb;
   localparam logic [7:0] OP_CFG_RESET_HELD   = 8'h20;
   localparam logic [7:0] OP_EXPECT_KEPT      = 8'h21;
   localparam logic [7:0] OP_OVERRUN_FIGURE   = 8'h22;
+  localparam logic [7:0] OP_EXPECT_IDLE      = 8'h23;
 
   // Register addresses
   localparam logic [15:0] ADDR_CTRL         = 16'h0001;
@@ -418,6 +419,7 @@ module halley_dec_tb;
     #(period_ns * 0.1);
     rst_core_n = 1'b1;
     in_core_reset = 1'b0;
+    sram_watch::core_reset_held = 1'b0;
     run_since_reset = 1'b0;
     checks_armed = 1'b1;
     report($sformatf("[%0d] power-up reset released", core_cycle));
@@ -461,6 +463,7 @@ module halley_dec_tb;
     #(period_ns * 0.2);
     rst_core_n = 1'b1;
     in_core_reset = 1'b0;
+    sram_watch::core_reset_held = 1'b0;
 
     // Abandon the beats in flight
     send_abort = 1'b1;
@@ -499,6 +502,7 @@ module halley_dec_tb;
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     in_core_reset = 1'b0;
+    sram_watch::core_reset_held = 1'b0;
     in_cfg_reset = 1'b0;
     switch_segment();
     report($sformatf("[%0d] resets released in test mode", core_cycle));
@@ -707,6 +711,12 @@ module halley_dec_tb;
   always @(posedge clk_core) begin
     #(period_ns * 0.25);
     if (in_core_reset) core_reset_edges++;
+
+    // Tell the SRAM models once the synchronized reset must have reached them
+    sram_watch::core_reset_held = in_core_reset && core_reset_edges > CORE_RESET_GRACE;
+    if (sram_watch::stray_enables != 0)
+      fail($sformatf("an SRAM was enabled at %0d edges while the core reset was held or the block was idle",
+                     sram_watch::stray_enables));
 
     // Check that nothing is unknown once the reset has acted
     if (checks_armed) begin
@@ -936,6 +946,7 @@ module halley_dec_tb;
         OP_END: begin
           if (sending) fail("program ended while beats were still being sent");
           if (window_beat != 0) fail($sformatf("window %0d ended after %0d beats", window_index, window_beat));
+          if (sram_watch::watched_edges == 0) fail("the SRAM models watched no edge of a reset or an idle block");
           report($sformatf("[%0d] %0d windows compared, %0d beats sent", core_cycle, windows_checked, beat_next));
           if (!failed) begin
             $display("FIGURE cycles %0d", core_cycle);
@@ -1008,6 +1019,13 @@ module halley_dec_tb;
         end
         OP_PORT_STATS: port_stats();
         OP_OVERRUN_FIGURE: overrun_figure();
+        OP_EXPECT_IDLE: begin
+          core_tick();
+          sram_watch::block_idle = 1'b1;
+          repeat (int'(b)) core_tick();
+          sram_watch::block_idle = 1'b0;
+          report($sformatf("[%0d] no SRAM enabled in %0d cycles of an idle block", core_cycle, b));
+        end
         OP_NOTE: add_note(command[119:0], 1'b0);
         OP_NOTE_END: add_note(command[119:0], 1'b1);
         OP_WATCHDOG: watchdog_cycles = longint'(b);

@@ -82,6 +82,7 @@ OP_TEST_MODE = 0x1F
 OP_CFG_RESET_HELD = 0x20
 OP_EXPECT_KEPT = 0x21
 OP_OVERRUN_FIGURE = 0x22
+OP_EXPECT_IDLE = 0x23
 
 # Correction link modes
 READY_LOW = 0
@@ -110,6 +111,7 @@ WAIT_ROUNDS = 4
 
 WINDOW_TIMEOUT = 30000
 KEPT_MARGIN = 40
+IDLE_CYCLES = 100
 QUICK_STEPS = 100
 RESET_CYCLES = 12
 POWER_UP_CFG_CYCLES = 10
@@ -298,6 +300,8 @@ class Case:
         self.emit(OP_WAIT_SENT)
         self.wait_windows()
         self.wait_cycles(600)
+        self.emit(OP_EXPECT_IDLE, b=IDLE_CYCLES)
+        self.cycles += IDLE_CYCLES
         self.emit(OP_CHECK_SEGMENT, b=len(self.model.windows) - self.segment_base)
 
     def check_counters(self, minimum_lost=0):
