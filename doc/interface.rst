@@ -56,10 +56,25 @@ while the ingress discards beats.
 
 ``ro_ready`` is low while the core is in reset, until the initialization after
 a core reset has ended (256 cycles), and until ``CTRL.run`` is set. It also
-drops while the staging words are full, which happens when beats arrive
-faster than the lanes can finish the data qubits of earlier patches. With one
-beat a cycle, the lanes keep pace with the 240 beats of a round; a round then
-takes about 483 cycles of lane work.
+drops while the three staging words are taken. A patch takes a staging word
+with its first beat and frees it when its history word is written, after its
+last data qubit update, and the lanes update data qubits only in cycles that
+beats leave free. A round that you offer back to back (each beat from the
+cycle after the one before it is taken, with no framing error) to a block that
+has finished the previous round's updates is therefore taken at a fixed pace.
+Each patch's 20 beats are taken in 20 consecutive cycles. Patches 0 to 2 follow
+one another at once, and every later patch waits for the history word of the
+patch three before it. The table gives the cycle in which each patch's first
+beat is taken, counted from the cycle in which patch 0's first beat is taken.
+
+=====================  ==  ==  ==  ==  ===  ===  ===  ===  ===  ===  ===  ===
+Patch                  0   1   2   3   4    5    6    7    8    9    10   11
+First beat taken at    0   20  40  90  130  170  210  251  291  331  371  412
+=====================  ==  ==  ==  ==  ===  ===  ===  ===  ===  ===  ===  ===
+
+The pace does not depend on the matching engine or the correction link,
+because history writes go ahead of the loader's reads. The round's updates
+then span 483 cycles of lane work.
 
 Correction link
 ---------------

@@ -42,6 +42,7 @@ module halley_dec_tb;
   localparam logic [7:0] OP_EXPECT_KEPT      = 8'h21;
   localparam logic [7:0] OP_OVERRUN_FIGURE   = 8'h22;
   localparam logic [7:0] OP_EXPECT_IDLE      = 8'h23;
+  localparam logic [7:0] OP_BEAT_PACE        = 8'h24;
 
   // Register addresses
   localparam logic [15:0] ADDR_CTRL         = 16'h0001;
@@ -182,6 +183,7 @@ module halley_dec_tb;
   int          window_mode = 0;
   int          window_index = 0;
   int          windows_checked = 0;
+  int          paced_beats = 0;
   bit          dropped_last [12];
   bit          sequence_seen [12];
   logic [15:0] last_sequence [12];
@@ -947,7 +949,8 @@ module halley_dec_tb;
           if (sending) fail("program ended while beats were still being sent");
           if (window_beat != 0) fail($sformatf("window %0d ended after %0d beats", window_index, window_beat));
           if (sram_watch::watched_edges == 0) fail("the SRAM models watched no edge of a reset or an idle block");
-          report($sformatf("[%0d] %0d windows compared, %0d beats sent", core_cycle, windows_checked, beat_next));
+          report($sformatf("[%0d] %0d windows compared, %0d beats sent, %0d taken at their pace", core_cycle,
+                   windows_checked, beat_next, paced_beats));
           if (!failed) begin
             $display("FIGURE cycles %0d", core_cycle);
             $display("BENCH PASS");
@@ -1025,6 +1028,14 @@ module halley_dec_tb;
           repeat (int'(b)) core_tick();
           sram_watch::block_idle = 1'b0;
           report($sformatf("[%0d] no SRAM enabled in %0d cycles of an idle block", core_cycle, b));
+        end
+        OP_BEAT_PACE: begin
+          for (int i = 0; i < int'(a); i++) begin
+            if (beat_time[int'(b) + i] - beat_time[int'(c)] != longint'(d) + i)
+              fail($sformatf("beat %0d was taken %0d cycles after beat %0d, not %0d", int'(b) + i,
+                             beat_time[int'(b) + i] - beat_time[int'(c)], c, longint'(d) + i));
+          end
+          paced_beats += int'(a);
         end
         OP_NOTE: add_note(command[119:0], 1'b0);
         OP_NOTE_END: add_note(command[119:0], 1'b1);

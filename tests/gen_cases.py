@@ -83,6 +83,7 @@ OP_CFG_RESET_HELD = 0x20
 OP_EXPECT_KEPT = 0x21
 OP_OVERRUN_FIGURE = 0x22
 OP_EXPECT_IDLE = 0x23
+OP_BEAT_PACE = 0x24
 
 # Correction link modes
 READY_LOW = 0
@@ -104,6 +105,7 @@ ROUND_START = 1 << 71
 
 # Limits
 ROUND_UPDATE_LIMIT = 483
+PATCH_FIRST_BEAT = (0, 20, 40, 90, 130, 170, 210, 251, 291, 331, 371, 412)
 WINDOW_LIMIT = 660
 LATENCY_LIMIT = 9
 WORKLOAD_ROUND_CYCLES = 1000
@@ -281,6 +283,15 @@ class Case:
         self.emit(OP_SEND, b=self.unsent)
         self.unsent = 0
 
+    def check_pace(self, first):
+        """Hold a round offered back to back to the ingress pace of the interface's readout link."""
+        entries = self.beats[first:first + BEATS_PER_ROUND]
+        for k, entry in enumerate(entries):
+            if entry >> 72 & 0xFF or (entry >> 64 & 0xF) != k // BEATS_PER_PATCH or bool(entry >> 68 & 1) != (k % 20 == 19):
+                raise RuntimeError(f"{self.name}: the round from beat {first} is not offered back to back in order")
+        for patch, offset in enumerate(PATCH_FIRST_BEAT):
+            self.emit(OP_BEAT_PACE, a=BEATS_PER_PATCH, b=first + BEATS_PER_PATCH * patch, c=first, d=offset)
+
     def send_async(self):
         self.emit(OP_SEND_ASYNC, b=self.unsent)
         self.unsent = 0
@@ -397,8 +408,9 @@ def case_workload():
     case.pace(WORKLOAD_ROUND_CYCLES)
     workload = Workload(seed=11)
     for round_number in range(40):
-        case.offer(workload.round())
+        first = case.offer(workload.round())
         case.send()
+        case.check_pace(first)
         if round_number % 5 == 4:
             case.wait_cycles(150)
             case.read(UPDATE_SIGNATURE)
