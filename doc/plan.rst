@@ -253,6 +253,17 @@ commits all eight of its rows.
 
 Closed windows wait in a queue of 16 in closing order. The loader reads slots
 ``R - 16`` to ``R`` into a free node bank, and the engine then takes the bank.
+A node bank is freed at the edge at which the engine hands the last beat of
+its window to the correction output register, so at least one edge before that
+beat can be taken at the port. The loader takes the window at the head of the
+queue at the next edge, provided that it is idle and the other bank holds no
+window of the same patch, and its first history read is granted at the edge
+after that. This loader start latency is two cycles from the edge that frees
+the bank. A history write, the read that an invalid round's word needs or a
+previous-syndrome read in the same cycle goes first and delays the first read
+by one cycle each. A window's loading has started once its first read is
+granted.
+
 A queued window whose loading has not started when its patch closes round
 ``R + 5`` (which overwrites slot ``R - 16``) is dropped: it is counted in
 ``DROP_COUNT``, sets ``STATUS.dropped``, clears the patch's carry bits, and is

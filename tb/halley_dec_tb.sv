@@ -62,7 +62,6 @@ module halley_dec_tb;
   localparam int CFG_RESET_GRACE = 4;
   localparam int CFG_TIMEOUT = 4000;
   localparam int INIT_POLLS = 200;
-  localparam int KEEP_SLACK = 4;
 
   // Clocks and period
   real period_ns = 1.0;
@@ -191,6 +190,7 @@ module halley_dec_tb;
   bit          keep_required [WINDOW_DEPTH / WINDOW_STRIDE];
   int          keep_ahead [WINDOW_DEPTH / WINDOW_STRIDE];
   int          keep_deadline_beat [WINDOW_DEPTH / WINDOW_STRIDE];
+  int          keep_slack [WINDOW_DEPTH / WINDOW_STRIDE];
   longint      window_header_time [WINDOW_DEPTH / WINDOW_STRIDE];
   longint      window_last_time [WINDOW_DEPTH / WINDOW_STRIDE];
   logic [127:0] held_data = '0;
@@ -597,16 +597,18 @@ module halley_dec_tb;
 
   // Correction link
 
-  // Tell whether a window had a free node bank before its patch closed round R + 5. The window two ahead of it
-  // has left the block by its last beat, so only the window one ahead can still hold a bank, and the patch closes
-  // that round no earlier than its last beat of the round.
+  // Tell whether a window's first history read came before its patch closed round R + 5. Once the window two
+  // ahead of it has left, only the window one ahead can still hold a node bank. The bank of the window two ahead
+  // was freed at least an edge before its last beat was taken, the first read follows within the slack that the
+  // case derives from the loader's start latency, and the patch closes round R + 5 at least an edge after its
+  // last beat of that round.
   function automatic bit loading_began(input int window);
     int ahead;
     int beat;
     ahead = keep_ahead[window];
     beat = keep_deadline_beat[window];
     if (beat >= beat_next || window_last_time[ahead] <= 0) return 1'b0;
-    return window_last_time[ahead] + KEEP_SLACK <= beat_time[beat];
+    return window_last_time[ahead] + keep_slack[window] <= beat_time[beat];
   endfunction
 
   // Check one accepted correction beat against the expected windows
@@ -658,9 +660,9 @@ module halley_dec_tb;
           fail($sformatf("window %0d arrived marked dropped, but a node bank was free for it before its patch closed round R + 5",
                          window_index));
         else
-          report($sformatf("[%0d] window %0d loads in time: window %0d left at %0d, its patch's last beat of round R + 5 at %0d",
+          report($sformatf("[%0d] window %0d loads in time: window %0d left at %0d, its patch's last beat of round R + 5 at %0d (slack %0d)",
                    core_cycle, window_index, keep_ahead[window_index], window_last_time[keep_ahead[window_index]],
-                   beat_time[keep_deadline_beat[window_index]]));
+                   beat_time[keep_deadline_beat[window_index]], keep_slack[window_index]));
       end
       if (allow_drops && data[41] === 1'b1) window_mode = 2;
       else if (dropped_last[patch]) window_mode = 1;
@@ -1051,6 +1053,7 @@ module halley_dec_tb;
           keep_required[int'(b)] = 1'b1;
           keep_ahead[int'(b)] = int'(c);
           keep_deadline_beat[int'(b)] = int'(d);
+          keep_slack[int'(b)] = int'(a);
         end
         default: fail($sformatf("unknown opcode 0x%02h at program line %0d", opcode, pc));
       endcase

@@ -111,6 +111,12 @@ LATENCY_LIMIT = 9
 WORKLOAD_ROUND_CYCLES = 1000
 WAIT_ROUNDS = 4
 
+# Loader start latency, from the specification's Windows section: the first history read of a waiting window is
+# granted two cycles after the edge that frees a node bank, one cycle later for each history write or previous-
+# syndrome read that meets it. In rounds without framing errors, at most one of each can meet it.
+LOADER_START_CYCLES = 2
+LOADER_CONTENTION_CYCLES = 2
+
 WINDOW_TIMEOUT = 30000
 KEPT_MARGIN = 40
 IDLE_CYCLES = 100
@@ -658,7 +664,8 @@ def case_backpressure():
     # Hold a window after its header until the third window behind it is about to be dropped. That window waits
     # while the first sits at the output and the next two fill the node banks, and it must load once corr_ready
     # rises shortly before its patch closes round R + 5. Rounds without errors come first, so that every window
-    # decodes in a few steps and the loader starts it soon after corr_ready rises.
+    # decodes in a few steps. A node bank is freed at least an edge before its window's last beat is taken at the
+    # port, so the first history read comes at most the slack below after that beat.
     case.note("corr_ready raised just before a waiting window would be dropped")
     workload.data_error = workload.measurement_error = workload.leakage = 0.0
     sparse_rounds(case, workload, 18)
@@ -675,7 +682,8 @@ def case_backpressure():
     case.emit(OP_CORR_READY, b=READY_STALL_AFTER_HEADER)
     case.emit(OP_WAIT_BEAT, b=deadline - KEPT_MARGIN)
     case.emit(OP_CORR_READY, b=READY_HIGH)
-    case.emit(OP_EXPECT_KEPT, b=kept.position, c=ahead.position, d=deadline)
+    slack = LOADER_START_CYCLES - 1 + LOADER_CONTENTION_CYCLES
+    case.emit(OP_EXPECT_KEPT, a=slack, b=kept.position, c=ahead.position, d=deadline)
     case.note("corr_ready high again")
     case.drain()
     case.check_counters(minimum_lost=1)
