@@ -153,19 +153,27 @@ module config_port (
     end
   end
 
+  // Hold the checks until the first reset, since a random start state can break them before it
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst === 1'b1);
+    reset_seen = 1'b1;
+  end
+
   // Check the handshake
   read_data_stable: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     $past(cfg_ack) && cfg_ack |-> cfg_rdata == $past(cfg_rdata)
   );
 
   one_access_at_a_time: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     $rose(cfg_req) |-> !cfg_ack
   );
 
   request_held: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     request && !acknowledge |=> $stable(request_address) && $stable(request_write) && $stable(request_write_data)
   );
 

@@ -567,14 +567,22 @@ module config_registers #(
     end
   end
 
+  // Hold the checks until the first reset, since a random start state can break them before it
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst === 1'b1);
+    reset_seen = 1'b1;
+  end
+
   // Check the handshake
   one_access_at_a_time: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     $rose(request_sync) |-> !done
   );
 
   weight_request_held: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0)
+    @(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     weight_request && !weight_done |=> weight_request && $stable(weight_address) && $stable(weight_write_data)
   );
 

@@ -235,10 +235,20 @@ module erasure_unit #(
 
   // Staging checks
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) open_valid |-> (waiting & (3'b001 << open_slot)) == '0)
+  // Hold the checks until the first reset, since a random start state can break them before it
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst === 1'b1);
+    reset_seen = 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+                   open_valid |-> (waiting & (3'b001 << open_slot)) == '0)
     else $error("staging word opened while still waiting to be written");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) done_valid |-> done_slot == head || (waiting & (3'b001 << head)) != '0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+                   done_valid |-> done_slot == head || (waiting & (3'b001 << head)) != '0)
     else $error("staging words finished out of order");
 
 endmodule

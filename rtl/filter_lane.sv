@@ -772,18 +772,26 @@ module filter_lane #(
 
   // Bank access and latency checks
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_issue && read_issue))
+  // Hold the checks until the first reset, since a random start state can break them before it
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst === 1'b1);
+    reset_seen = 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(write_issue && read_issue))
     else $error("lane %0d: bank read and write in one cycle", LANE);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
                    op_valid |-> (op_data ? $past(data_ready) : $past(ancilla_ready)))
     else $error("lane %0d: operation issued without its word", LANE);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
                    write_issue && !s3_kind && s3_prompt |-> result_latency <= 8'd9)
     else $error("lane %0d: ancilla latency %0d without contention", LANE, result_latency);
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
                    s3_valid && !s3_kind && !s3_half && s3_prompt
                    |-> !s3_pair_pending || write_issue
                        || (entry_second_ancilla && entry_address == s3_address))

@@ -532,10 +532,18 @@ module match_engine (
     end
   end
 
-  init_before_use: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Hold the checks until the first reset, since a random start state can break them before it
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst === 1'b1);
+    reset_seen = 1'b1;
+  end
+
+  init_before_use: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     initializing |-> !(core_enable || loader_enable || pop));
 
-  loader_on_own_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  loader_on_own_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     loader_enable |-> bank_state[load_bank] == BANK_LOADING);
 
 endmodule

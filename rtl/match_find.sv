@@ -726,9 +726,17 @@ module match_find (
                     || (go_next && next_ok)
                     || (kind_pend_erase && erase_start_ok);
 
-  parent_terms: assert property (@(posedge clk) disable iff (rst !== 1'b0) pin_parent == sel_parent);
-  write_terms: assert property (@(posedge clk) disable iff (rst !== 1'b0) pin_write == sel_write);
-  read_terms: assert property (@(posedge clk) disable iff (rst !== 1'b0) pin_read == sel_read);
+  // Hold the checks until the first reset, since a random start state can break them before it
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst === 1'b1);
+    reset_seen = 1'b1;
+  end
+
+  parent_terms: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) pin_parent == sel_parent);
+  write_terms: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) pin_write == sel_write);
+  read_terms: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) pin_read == sel_read);
 
   // Select the address; the parent path carries nothing but this multiplexer
   assign read_address = (read_kind == READ_MEMBER || (read_kind == READ_NONE && pend == PEND_MEMBER)) ? member_address : next_address;
@@ -1465,13 +1473,13 @@ module match_find (
     end
   end
 
-  step_count_at_peel: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  step_count_at_peel: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     (phase != PHASE_PEEL && phase_next == PHASE_PEEL) |=> steps == shadow_steps);
 
-  member_found: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  member_found: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     (read_kind == READ_CHECK && !u_bound && !link_zero) |-> lookup_found);
 
-  one_step_source: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  one_step_source: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(append && walk_write));
 
   // A write that follows a write to the same word keeps that word's other records
@@ -1491,7 +1499,7 @@ module match_find (
   assign write_position = (read_kind == READ_MEMBER) ? v_linear[2:0] : union_write ? rv[2:0] : cur_linear[2:0];
   assign record_mask = ~(128'hffff << (16 * write_position));
 
-  merged_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  merged_write: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     (node_enable && node_write && last_write && last_address == (bank ? node_address1 : node_address0))
       |-> ((node_write_data & record_mask) == (last_data & record_mask)));
 

@@ -194,7 +194,15 @@ module match_members (
   assign walk_check = entries[walk_index].check;
   assign walk_root = tree_root[walk_index];
 
-  walk_after_append: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Hold the checks until the first reset, since a random start state can break them before it
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst === 1'b1);
+    reset_seen = 1'b1;
+  end
+
+  walk_after_append: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     pending |-> (walk_index != pending_index || !walk_write));
 
   // Look up a node among the valid members

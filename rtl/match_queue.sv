@@ -247,10 +247,18 @@ module match_queue #(
                         || (closed && closed_patch == head_patch && age[head_index] == 3'd4)
                         || (close_valid && close_patch == head_patch && age[head_index] == 3'd4);
 
-  lost_only_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Hold the checks until the first reset, since a random start state can break them before it
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst === 1'b1);
+    reset_seen = 1'b1;
+  end
+
+  lost_only_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     window_lost |-> &occupied);
 
-  lost_after_drop: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  lost_after_drop: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     window_lost |-> !(|(occupied & ~dropped & same_patch)));
 
 endmodule

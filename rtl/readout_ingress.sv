@@ -375,7 +375,15 @@ module readout_ingress (
 
   // Pin register checks
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) ro_ready |-> !pin_pending || consume)
+  // Hold the checks until the first reset, since a random start state can break them before it
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst === 1'b1);
+    reset_seen = 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) ro_ready |-> !pin_pending || consume)
     else $error("readout beat overwritten in the pin register");
 
 endmodule

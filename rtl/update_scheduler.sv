@@ -616,14 +616,23 @@ module update_scheduler #(
 
   // Staging checks
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) allocate |-> !bit_at(slot_busy, allocate_pointer))
+  // Hold the checks until the first reset, since a random start state can break them before it
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst === 1'b1);
+    reset_seen = 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+                   allocate |-> !bit_at(slot_busy, allocate_pointer))
     else $error("staging words overflow");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
                    take_beat && head_index != 5'd0 |-> head_open_patch)
     else $error("beat of a patch that is not open");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
                    free_valid |-> bit_at(slot_busy, free_slot) && bit_at(slot_done_sent, free_slot))
     else $error("staging word freed before it was finished");
 
