@@ -92,7 +92,8 @@ that covers it. Runs are named as in the testbench's table
      - Three staging words; patch ``p``'s data words issue before patch
        ``p + 2``'s beats are taken
      - ``directed`` (patch 0 and 1 boundary), staging occupancy assertion
-       in every run
+       in every run, ``workload`` (every beat taken at the ingress pace
+       that the three staging words set)
    * - R10
      - A core reset alone reopened the link while the host still held the
        old configuration
@@ -178,8 +179,8 @@ that covers it. Runs are named as in the testbench's table
        engine needs fewer steps per window (growth that visits only the
        boundary of odd clusters, or several node reads a cycle), which
        changes the architecture and needs its own review
-     - ``workload`` (``OVERRUN_COUNT`` is compared with the model, 27 of 48
-       windows)
+     - ``workload`` (``FIGURE window_overruns``, 27 of 48 windows, held to
+       ``OVERRUN_COUNT`` and to the model)
    * - D7
      - After 65,536 rounds the 16-bit round number wraps; windows close only
        when ``R >= 8``, so one window per patch is skipped at the wrap, and

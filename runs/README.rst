@@ -61,6 +61,9 @@ The records:
   start state and the core reset crossing.
 - ``10_third_signoff.rst``: runs 15 to 18 on the frozen RTL, the static IR
   drop at the bump sites, and the third whole sign-off run, on run 18.
+- ``12_bench_checks.rst``: the overrun figure, tests for the two surviving
+  mutants, the loader's start latency and the assertions from a random start,
+  with the mutant check before and after.
 - ``signoff.csv``: the main figures of the third whole sign-off run, written
   by ``signoff run --record``; the sign-off's record check compares later
   runs with it.
