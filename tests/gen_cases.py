@@ -105,11 +105,14 @@ ROUND_START = 1 << 71
 
 # Limits
 ROUND_UPDATE_LIMIT = 483
-PATCH_FIRST_BEAT = (0, 20, 40, 90, 130, 170, 210, 251, 291, 331, 371, 412)
 WINDOW_LIMIT = 660
 LATENCY_LIMIT = 9
 WORKLOAD_ROUND_CYCLES = 1000
 WAIT_ROUNDS = 4
+
+# Ingress pace, from the interface's readout link: the cycle in which each patch's first beat is taken in a round
+# offered back to back
+PATCH_FIRST_BEAT = (0, 20, 40, 90, 130, 170, 210, 251, 291, 331, 371, 412)
 
 # Loader start latency, from the specification's Windows section: the first history read of a waiting window is
 # granted two cycles after the edge that frees a node bank, one cycle later for each history write or previous-
@@ -293,7 +296,8 @@ class Case:
         """Hold a round offered back to back to the ingress pace of the interface's readout link."""
         entries = self.beats[first:first + BEATS_PER_ROUND]
         for k, entry in enumerate(entries):
-            if entry >> 72 & 0xFF or (entry >> 64 & 0xF) != k // BEATS_PER_PATCH or bool(entry >> 68 & 1) != (k % 20 == 19):
+            last = k % BEATS_PER_PATCH == BEATS_PER_PATCH - 1
+            if entry >> 72 & 0xFF or (entry >> 64 & 0xF) != k // BEATS_PER_PATCH or bool(entry >> 68 & 1) != last:
                 raise RuntimeError(f"{self.name}: the round from beat {first} is not offered back to back in order")
         for patch, offset in enumerate(PATCH_FIRST_BEAT):
             self.emit(OP_BEAT_PACE, a=BEATS_PER_PATCH, b=first + BEATS_PER_PATCH * patch, c=first, d=offset)
