@@ -40,6 +40,9 @@ module halley_dec_tb;
   localparam logic [7:0] OP_TEST_MODE        = 8'h1F;
   localparam logic [7:0] OP_CFG_RESET_HELD   = 8'h20;
   localparam logic [7:0] OP_EXPECT_KEPT      = 8'h21;
+  localparam logic [7:0] OP_OVERRUN_FIGURE   = 8'h22;
+  localparam logic [7:0] OP_EXPECT_IDLE      = 8'h23;
+  localparam logic [7:0] OP_BEAT_PACE        = 8'h24;
 
   // Register addresses
   localparam logic [15:0] ADDR_CTRL         = 16'h0001;
@@ -59,7 +62,6 @@ module halley_dec_tb;
   localparam int CFG_RESET_GRACE = 4;
   localparam int CFG_TIMEOUT = 4000;
   localparam int INIT_POLLS = 200;
-  localparam int KEEP_SLACK = 4;
 
   // Clocks and period
   real period_ns = 1.0;
@@ -172,6 +174,7 @@ module halley_dec_tb;
   int          segment_drops = 0;
   int          segment_lost = 0;
   int          segment_overruns = 0;
+  int          run_overruns = 0;
   logic [127:0] window_header = '0;
   int          pending_base = 0;
   int          pending_count = 0;
@@ -179,6 +182,7 @@ module halley_dec_tb;
   int          window_mode = 0;
   int          window_index = 0;
   int          windows_checked = 0;
+  int          paced_beats = 0;
   bit          dropped_last [12];
   bit          sequence_seen [12];
   logic [15:0] last_sequence [12];
@@ -186,6 +190,7 @@ module halley_dec_tb;
   bit          keep_required [WINDOW_DEPTH / WINDOW_STRIDE];
   int          keep_ahead [WINDOW_DEPTH / WINDOW_STRIDE];
   int          keep_deadline_beat [WINDOW_DEPTH / WINDOW_STRIDE];
+  int          keep_slack [WINDOW_DEPTH / WINDOW_STRIDE];
   longint      window_header_time [WINDOW_DEPTH / WINDOW_STRIDE];
   longint      window_last_time [WINDOW_DEPTH / WINDOW_STRIDE];
   logic [127:0] held_data = '0;
@@ -416,6 +421,7 @@ module halley_dec_tb;
     #(period_ns * 0.1);
     rst_core_n = 1'b1;
     in_core_reset = 1'b0;
+    sram_watch::core_reset_held = 1'b0;
     run_since_reset = 1'b0;
     checks_armed = 1'b1;
     report($sformatf("[%0d] power-up reset released", core_cycle));
@@ -459,6 +465,7 @@ module halley_dec_tb;
     #(period_ns * 0.2);
     rst_core_n = 1'b1;
     in_core_reset = 1'b0;
+    sram_watch::core_reset_held = 1'b0;
 
     // Abandon the beats in flight
     send_abort = 1'b1;
@@ -497,6 +504,7 @@ module halley_dec_tb;
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     in_core_reset = 1'b0;
+    sram_watch::core_reset_held = 1'b0;
     in_cfg_reset = 1'b0;
     switch_segment();
     report($sformatf("[%0d] resets released in test mode", core_cycle));
@@ -589,16 +597,18 @@ module halley_dec_tb;
 
   // Correction link
 
-  // Tell whether a window had a free node bank before its patch closed round R + 5. The window two ahead of it
-  // has left the block by its last beat, so only the window one ahead can still hold a bank, and the patch closes
-  // that round no earlier than its last beat of the round.
+  // Tell whether a window's first history read came before its patch closed round R + 5. Once the window two
+  // ahead of it has left, only the window one ahead can still hold a node bank. The bank of the window two ahead
+  // was freed at least an edge before its last beat was taken, the first read follows within the slack that the
+  // case derives from the loader's start latency, and the patch closes round R + 5 at least an edge after its
+  // last beat of that round.
   function automatic bit loading_began(input int window);
     int ahead;
     int beat;
     ahead = keep_ahead[window];
     beat = keep_deadline_beat[window];
     if (beat >= beat_next || window_last_time[ahead] <= 0) return 1'b0;
-    return window_last_time[ahead] + KEEP_SLACK <= beat_time[beat];
+    return window_last_time[ahead] + keep_slack[window] <= beat_time[beat];
   endfunction
 
   // Check one accepted correction beat against the expected windows
@@ -650,9 +660,9 @@ module halley_dec_tb;
           fail($sformatf("window %0d arrived marked dropped, but a node bank was free for it before its patch closed round R + 5",
                          window_index));
         else
-          report($sformatf("[%0d] window %0d loads in time: window %0d left at %0d, its patch's last beat of round R + 5 at %0d",
+          report($sformatf("[%0d] window %0d loads in time: window %0d left at %0d, its patch's last beat of round R + 5 at %0d (slack %0d)",
                    core_cycle, window_index, keep_ahead[window_index], window_last_time[keep_ahead[window_index]],
-                   beat_time[keep_deadline_beat[window_index]]));
+                   beat_time[keep_deadline_beat[window_index]], keep_slack[window_index]));
       end
       if (allow_drops && data[41] === 1'b1) window_mode = 2;
       else if (dropped_last[patch]) window_mode = 1;
@@ -685,7 +695,10 @@ module halley_dec_tb;
       patch = header[3:0];
       dropped_last[patch] = (window_mode == 2);
       if (window_mode == 2) segment_drops++;
-      if (window_header[40]) segment_overruns++;
+      if (window_header[40]) begin
+        segment_overruns++;
+        run_overruns++;
+      end
       window_last_time[window_index] = core_cycle + 1;
       segment_received++;
       windows_checked++;
@@ -702,6 +715,12 @@ module halley_dec_tb;
   always @(posedge clk_core) begin
     #(period_ns * 0.25);
     if (in_core_reset) core_reset_edges++;
+
+    // Tell the SRAM models once the synchronized reset must have reached them
+    sram_watch::core_reset_held = in_core_reset && core_reset_edges > CORE_RESET_GRACE;
+    if (sram_watch::stray_enables != 0)
+      fail($sformatf("an SRAM was enabled at %0d edges while the core reset was held or the block was idle",
+                     sram_watch::stray_enables));
 
     // Check that nothing is unknown once the reset has acted
     if (checks_armed) begin
@@ -830,6 +849,18 @@ module halley_dec_tb;
                      segment_lost));
   endtask
 
+  // Count the windows that ended with the overrun mark, and hold OVERRUN_COUNT to that count
+  task automatic overrun_figure();
+    logic [31:0] count;
+    read_register(ADDR_OVERRUN_COUNT, count);
+    report($sformatf("[%0d] %0d of %0d windows ended with the overrun mark, OVERRUN_COUNT reads %0d", core_cycle,
+             run_overruns, windows_checked, count[15:0]));
+    if (count[15:0] != segment_overruns[15:0])
+      fail($sformatf("OVERRUN_COUNT reads %0d but %0d windows since the last core reset arrived marked overrun",
+                     count[15:0], segment_overruns));
+    report($sformatf("FIGURE window_overruns %0d", run_overruns));
+  endtask
+
   // Print what the ports show of the throughput
   function automatic void port_stats();
     longint close_max = 0;
@@ -919,7 +950,9 @@ module halley_dec_tb;
         OP_END: begin
           if (sending) fail("program ended while beats were still being sent");
           if (window_beat != 0) fail($sformatf("window %0d ended after %0d beats", window_index, window_beat));
-          report($sformatf("[%0d] %0d windows compared, %0d beats sent", core_cycle, windows_checked, beat_next));
+          if (sram_watch::watched_edges == 0) fail("the SRAM models watched no edge of a reset or an idle block");
+          report($sformatf("[%0d] %0d windows compared, %0d beats sent, %0d taken at their pace", core_cycle,
+                   windows_checked, beat_next, paced_beats));
           if (!failed) begin
             $display("FIGURE cycles %0d", core_cycle);
             $display("BENCH PASS");
@@ -990,6 +1023,22 @@ module halley_dec_tb;
                            window_last_time[b] - window_last_time[b - 1], b - 1, c));
         end
         OP_PORT_STATS: port_stats();
+        OP_OVERRUN_FIGURE: overrun_figure();
+        OP_EXPECT_IDLE: begin
+          core_tick();
+          sram_watch::block_idle = 1'b1;
+          repeat (int'(b)) core_tick();
+          sram_watch::block_idle = 1'b0;
+          report($sformatf("[%0d] no SRAM enabled in %0d cycles of an idle block", core_cycle, b));
+        end
+        OP_BEAT_PACE: begin
+          for (int i = 0; i < int'(a); i++) begin
+            if (beat_time[int'(b) + i] - beat_time[int'(c)] != longint'(d) + i)
+              fail($sformatf("beat %0d was taken %0d cycles after beat %0d, not %0d", int'(b) + i,
+                             beat_time[int'(b) + i] - beat_time[int'(c)], c, longint'(d) + i));
+          end
+          paced_beats += int'(a);
+        end
         OP_NOTE: add_note(command[119:0], 1'b0);
         OP_NOTE_END: add_note(command[119:0], 1'b1);
         OP_WATCHDOG: watchdog_cycles = longint'(b);
@@ -1004,6 +1053,7 @@ module halley_dec_tb;
           keep_required[int'(b)] = 1'b1;
           keep_ahead[int'(b)] = int'(c);
           keep_deadline_beat[int'(b)] = int'(d);
+          keep_slack[int'(b)] = int'(a);
         end
         default: fail($sformatf("unknown opcode 0x%02h at program line %0d", opcode, pc));
       endcase
