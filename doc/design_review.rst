@@ -180,10 +180,11 @@ that covers it. Runs are named as in the testbench's table
        with the overrun mark; without leakage the mean is about 320
      - high
      - Open. The window service stays within 660 cycles, as the limit
-       intends, but an overrun window's corrections are incomplete. The
-       engine needs fewer steps per window (growth that visits only the
-       boundary of odd clusters, or several node reads a cycle), which
-       changes the architecture and needs its own review
+       intends, but an overrun window's corrections are incomplete. A step
+       profile (``runs/13_step_profile.rst``) led to the revised engine of
+       the specification, reviewed in rows E1 to E12, whose model overruns
+       7 of the 48 windows and 20% of 10,000 windows at these rates (0.64%
+       without leakage). Its RTL is not in the design yet
      - ``workload`` (``FIGURE window_overruns``, 27 of 48 windows, held to
        ``OVERRUN_COUNT`` and to the model)
    * - D7
