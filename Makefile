@@ -161,13 +161,17 @@ routed-image: doc/images/routed.png
 check-floorplan: $(BUILD_DIR)/3_place.def
 	python3 flow/check_floorplan.py --def $(BUILD_DIR)/3_place.def --floorplan $(BUILD_DIR)/2_floorplan.def
 
-# The check must fail on a turned history bank
+# The check must fail on a turned history bank and on a die that is 3:2 only within 2%
 check-floorplan-bad:
 	@mkdir -p $(LOG_DIR)
 	@echo "== check-floorplan-bad: tests/cases/floorplan_turned_macro must fail"
 	@if python3 flow/check_floorplan.py --def tests/cases/floorplan_turned_macro/placed.def > $(LOG_DIR)/check_floorplan_bad.log 2>&1; then \
 	  echo "the check passed a turned macro"; exit 1; fi
 	@grep "FAIL: macro u_history_control" $(LOG_DIR)/check_floorplan_bad.log
+	@echo "== check-floorplan-bad: tests/cases/floorplan_off_aspect must fail"
+	@if python3 flow/check_floorplan.py --def tests/cases/floorplan_off_aspect/placed.def > $(LOG_DIR)/check_floorplan_aspect.log 2>&1; then \
+	  echo "the check passed a die of aspect 1.474"; exit 1; fi
+	@grep "FAIL: die aspect" $(LOG_DIR)/check_floorplan_aspect.log
 
 # Early sign-off of the constraints and taps
 early: $(BUILD_DIR)/3_place.def

@@ -571,14 +571,31 @@ The outline is a rectangle of aspect 3:2, wider than tall, sized for 56%
 starting utilization: standard-cell area after synthesis and the scan swap,
 plus the SRAM area, over the core. The frozen RTL gives 11,038 um2 of cells
 after the scan swap, and the eight SRAMs take 9,113 um2 (five 256x64 at
-702 um2, two 256x128 at 1,404 um2 and one 256x256 at 2,793 um2), so the core
-needs 20,151 / 0.56 = 35,984 um2. At 3:2 that is 232.3 x 154.9 um. The flow
-rounds the height to whole 2.16 um steps (the least common multiple of the
-0.27 um row height and the 0.144 um M4 pitch) and the width to 0.216 um, and
-keeps the area, which gives a core of 231.34 x 155.52 um in a die of
-235.66 x 159.84 um, 2.16 um larger on each side. The RTL is frozen, and this
-outline is held in the floorplan settings, so later netlists keep it. A later
-RTL change needs a reason from a report, a review or a failing test.
+702 um2, two 256x128 at 1,404 um2 and one 256x256 at 2,793 um2), 20,151 um2
+in all.
+
+The die is exactly 3:2. Its height is a whole number of 2.16 um steps (the
+least common multiple of the 0.27 um row height and the 0.048 um M4 pitch),
+and its width is 1.5 times that, a whole number of 0.054 um sites. The core
+sits one step inside the die on every side. Rows then stay on the M2 track
+pattern, macros flush with any core edge keep their M4 pins on track, and the
+power straps keep their offsets from the core. At 73 steps the die is
+236.52 x 157.68 um (37,295 um2) around a core of 232.2 x 153.36 um, and the
+netlist starts at 56.6%. The neighbouring sizes start at 58.2% (72 steps)
+and 55.0% (74 steps, whose 38,323 um2 exceed the specification's die area of
+37,700 um2). A die of 237.6 x 158.4 um around a core of 233.28 x 155.52 um
+would start nearer, at 55.5%, but 158.4 um is not a whole number of rows,
+and its core would start 1.44 um up, off the row pattern.
+
+This outline replaced the first one of the frozen RTL after the freeze, for
+the specification's 3:2 alone. The first had a core 72 steps tall and let
+the width take the utilization exactly, which gave a core of
+231.34 x 155.52 um in a die of 235.66 x 159.84 um, an aspect of 1.474. The
+outline is held in the floorplan settings. The reworked matching engine must
+fit into it, so its extra cells raise the starting utilization and the die
+is not resized for them. The floorplan check holds the die to exactly 3:2 in
+database units, and the target check holds the starting utilization nearer
+56% than that of the 3:2 dies one step smaller and larger.
 
 Data flow west to east. The readout pins are on the west edge, the posterior
 banks in the west half beside the lanes, the history bank at the centre of the
@@ -652,6 +669,6 @@ over the block: 16 um pads on a 50 um pitch for each rail, VSS and VDD
 alternating every 25 um along rows 50 um apart. The rows are centred on the
 die, so that one row crosses each pair of posterior banks, and the first VSS
 column stands over the first VSS strap. Each pad feeds its rail at five
-points on the strap under it. A pad with no strap of its rail under it, as
-at the east edge, feeds nothing. ``flow/power_sources.py`` writes these
+points on the strap under it. A pad with no strap of its rail under it
+feeds nothing. ``flow/power_sources.py`` writes these
 points from the final layout into ``signoff/power_sources.toml``.

@@ -7,6 +7,7 @@ import os
 import re
 import sys
 from collections import defaultdict
+from fractions import Fraction
 
 ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -194,9 +195,16 @@ def main():
     print(f"core {core_width:.2f} x {core_height:.2f} um, {len(components)} components, {len(design['nets'])} nets")
 
     # Check the outline
-    aspect = core_width / core_height
-    wanted_aspect = float(settings["core_aspect"])
-    faults.check("aspect", abs(aspect / wanted_aspect - 1) <= 0.02, f"{aspect:.3f} against {wanted_aspect} (2%)")
+    # The die must be exactly 3:2 in database units and a whole number of die steps tall, which puts both sides on the grid.
+    units = design["units"]
+    die_width = round((die_x1 - die_x0) * units)
+    die_height = round((die_y1 - die_y0) * units)
+    aspect = Fraction(settings["die_aspect"])
+    step = round(float(settings["die_step"]) * units)
+    exact = die_width * aspect.denominator == die_height * aspect.numerator
+    faults.check("die aspect", exact and die_height % step == 0,
+                 f"die {die_width / units:.2f} x {die_height / units:.2f} um, {die_width / die_height:.4f} against exactly "
+                 f"{aspect.numerator}:{aspect.denominator}, {die_height / step:g} steps of {step / units} um tall")
 
     # Check the utilization at sizing and after placement
     def is_logic(master):

@@ -32,18 +32,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core at the planned utilization
-# The height is a whole number of 2.16 um steps, which holds the row height and the M4 pitch, so macros flush with the south and north edges keep their pins on track. The width then takes the utilization exactly, which leaves the aspect within a step of 3:2.
-set core_area [expr {($cell_area + $sram_area) / $core_utilization}]
-set core_height [expr {$core_step * round(sqrt($core_area / $core_aspect) / $core_step)}]
-set core_width [expr {$width_step * round($core_area / $core_height / $width_step)}]
+# Size the die at 3:2 nearest the planned utilization
+# Each height is a whole number of die steps with a margin of one step on every side, so rows, M4 tracks and sites all stay on their grids.
+set logic_area [expr {$cell_area + $sram_area}]
+set best_error 1.0
+for {set steps 3} {$steps <= 400} {incr steps} {
+  set height [expr {$steps * $die_step - 2 * $core_margin}]
+  set width [expr {$steps * $die_step * $die_aspect - 2 * $core_margin}]
+  set error [expr {abs($logic_area / $width / $height - $core_utilization)}]
+  if {$error < $best_error} {
+    set best_error $error
+    set core_width $width
+    set core_height $height
+  }
+}
+puts [format "floorplan: 3:2 die nearest %.0f%% holds a core of %.2f x %.2f um" [expr {100 * $core_utilization}] $core_width $core_height]
 if {[llength $core_size] == 2} {
   lassign $core_size core_width core_height
 }
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $sram_area $core_width $core_height [expr {100 * ($cell_area + $sram_area) / $core_width / $core_height}]]
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $sram_area $die_width $die_height $core_width $core_height [expr {100 * $logic_area / $core_width / $core_height}]]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -1,16 +1,15 @@
 # Floorplan stage settings
 
 # Outline
-# The core height is a whole number of 2.16 um steps, the least common multiple of the row height and the M4 pitch.
+# The die is 3:2 and its height a whole number of 2.16 um steps, the least common multiple of the row height and the M4 pitch, so the width lands on the site grid too.
 set core_utilization 0.56
-set core_aspect 1.5
+set die_aspect 1.5
 set core_margin 2.16
-set core_step 2.16
-set width_step 0.216
+set die_step 2.16
 set site asap7sc7p5t
 # Hold the outline of the frozen RTL
-# These are the sizes that 56% utilization gave for the frozen netlist (11,038.2 um2 of cells after the scan swap and 9,113.2 um2 of SRAMs), so later netlists keep the floorplan.
-set core_size {231.336 155.52}
+# The 3:2 die nearest 56% utilization of the frozen netlist (11,038.2 um2 of cells after the scan swap and 9,113.2 um2 of SRAMs) is 73 steps tall, so later netlists keep this floorplan.
+set core_size {232.2 153.36}
 
 # Scan swap
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

@@ -52,6 +52,7 @@ def read_lefs(paths):
 # Read the rows and the components of a DEF
 def read_def(path):
     units = 1000
+    die = None
     rows = []
     components = []
     inside = False
@@ -60,6 +61,9 @@ def read_def(path):
             stripped = line.strip()
             if stripped.startswith("UNITS DISTANCE MICRONS"):
                 units = int(stripped.split()[3])
+            elif stripped.startswith("DIEAREA"):
+                numbers = [int(value) / units for value in re.findall(r"-?\d+", stripped)]
+                die = (numbers[2] - numbers[0], numbers[3] - numbers[1])
             elif stripped.startswith("ROW "):
                 words = stripped.split()
                 rows.append({"site": words[2], "x": int(words[3]) / units, "y": int(words[4]) / units,
@@ -71,7 +75,7 @@ def read_def(path):
             elif inside and stripped.startswith("- "):
                 words = stripped.split()
                 components.append((netlist.plain(words[1]), words[2]))
-    return rows, components
+    return die, rows, components
 
 
 def core_box(rows, sites):
@@ -117,7 +121,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limits", default="signoff/halley_dec.limits.toml", help="locked limits, for the cell ceiling")
     parser.add_argument("--start-utilization", type=float, default=56.0, help="percent")
-    parser.add_argument("--start-tolerance", type=float, default=0.5, help="percentage points")
+    parser.add_argument("--die-step", type=float, default=2.16, help="um of die height between two outlines on the grid")
+    parser.add_argument("--die-aspect", type=float, default=1.5, help="die width over height")
     parser.add_argument("--slvt-max", type=float, default=32.0, help="percent of cells")
     parser.add_argument("--rvt-min", type=float, default=30.0, help="percent of cells")
     arguments = parser.parse_args()
@@ -141,7 +146,7 @@ def main():
     utilizations = {}
     for label, path in (("starting", arguments.floorplan), ("placed", arguments.placed)):
         say(f"reading {path}")
-        rows, components = read_def(path)
+        die, rows, components = read_def(path)
         try:
             x0, y0, x1, y1 = core_box(rows, sites)
         except (ValueError, KeyError) as error:
@@ -157,14 +162,41 @@ def main():
         say(f"{label}: core {x1 - x0:.2f} x {y1 - y0:.2f} um, cells {area['cell']:.0f} um2, taps {area['tap']:.0f} um2, "
             f"SRAMs {area['macro']:.0f} um2")
         utilizations[label] = (area, core)
+        if label == "starting":
+            if die is None:
+                fail(f"{path}: no DIEAREA")
+            margins = ((die[0] - (x1 - x0)) / 2, (die[1] - (y1 - y0)) / 2)
         if label == "placed":
             placed_components = components
 
+    # Judge the starting utilization against the outlines one grid step smaller and larger
+    # The die is held at the size on the grid nearest the planned utilization, so no neighbour within the die area goal
+    # may come nearer to it.
+    area_goals = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if not area_goals:
+        fail(f"{arguments.limits} sets no die area goal")
+    area_limit = min(area_goals)
     area, core = utilizations["starting"]
-    start = 100 * (area["cell"] + area["macro"]) / core
-    judge("starting utilization", abs(start - arguments.start_utilization) <= arguments.start_tolerance,
-          f"{start:.2f}% of the core in cells and SRAMs after the scan swap, against {arguments.start_utilization:.0f}% "
-          f"(within {arguments.start_tolerance} points)")
+    logic = area["cell"] + area["macro"]
+    start = 100 * logic / core
+    nearer = []
+    for steps in (-1, 1):
+        height = die[1] + steps * arguments.die_step
+        width = die[0] + steps * arguments.die_step * arguments.die_aspect
+        core_width = width - 2 * margins[0]
+        core_height = height - 2 * margins[1]
+        if core_width <= 0 or core_height <= 0 or width * height > area_limit:
+            continue
+        other = 100 * logic / core_width / core_height
+        say(f"outline {width:.2f} x {height:.2f} um would start at {other:.2f}%")
+        if abs(other - arguments.start_utilization) < abs(start - arguments.start_utilization):
+            nearer.append(f"{width:.2f} x {height:.2f} um ({other:.2f}%)")
+    die_area = die[0] * die[1]
+    judge("starting utilization", not nearer and die_area <= area_limit,
+          f"{start:.2f}% of the core in cells and SRAMs after the scan swap, in a die of {die[0]:.2f} x {die[1]:.2f} um "
+          f"({die_area:.0f} um2, at most {area_limit:.0f}), "
+          + (f"but {nearer[0]} comes nearer {arguments.start_utilization:.0f}%" if nearer else
+             f"the nearest to {arguments.start_utilization:.0f}% of the outlines one step either side"))
     area, core = utilizations["placed"]
     placed = 100 * (area["cell"] + area["tap"] + area["macro"]) / core
     say(f"figure: utilization {placed:.2f}% of the core in cells, taps and SRAMs in {arguments.placed}")
