@@ -98,7 +98,7 @@ place: $(BUILD_DIR)/3_place.def
 CORNER_KIT = $(LAYOUT_KIT) $(FAST_LIBS)
 LAYOUT_SETTINGS = flow/read_layout.tcl flow/timing.tcl flow/checks.tcl flow/settings/floorplan.tcl \
   flow/settings/place.tcl flow/settings/cts.tcl $(FLOW_SDC) constraints/func.sdc
-CTS_INPUTS = $(BUILD_DIR)/3_place.def flow/cts.tcl $(LAYOUT_SETTINGS)
+CTS_INPUTS = $(BUILD_DIR)/3_place.def flow/cts.tcl flow/scan.tcl $(LAYOUT_SETTINGS)
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/3_place.def FORCE
 	$(call content_stamp,$(CTS_INPUTS),$(CORNER_KIT))
 
@@ -219,7 +219,7 @@ ci:
 
 # Project checks beside sign-off
 .PHONY: own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
-  node-address node-address-bad layout-checks
+  node-address node-address-bad check-chains layout-checks
 CHECKS_DIR = $(BUILD_DIR)/checks
 CHECK_THREADS ?= 4
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
@@ -227,13 +227,14 @@ CHECK_SLOW_LIBS = $(call cell_libs,SS,RVT LVT SLVT) $(foreach macro,$(MACROS),$(
 CHECK_FAST_LIBS = $(call cell_libs,FF,RVT LVT SLVT) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 VERILATOR ?= verilator
 
-# Scan shift through every chain of the placed netlist
-SCAN_NETLIST ?= $(BUILD_DIR)/3_place.v
-scan-sim: $(BUILD_DIR)/3_place.def
+# Scan shift through every chain of the final netlist
+# The chains take their last order at the clock-tree stage, whose log lists them.
+SCAN_NETLIST ?= $(BUILD_DIR)/6_final.v
+scan-sim: $(BUILD_DIR)/6_final.def
 	@mkdir -p $(CHECKS_DIR)
 	@echo "== scan-sim: $(SCAN_NETLIST)"
 	@python3 signoff/checks/scan_sim.py --netlist $(SCAN_NETLIST) --lib $(call cell_libs,SS,RVT LVT SLVT) \
-	  --work $(CHECKS_DIR)/scan_sim --flow-log $(LOG_DIR)/place_gp.log --verilator "$(VERILATOR)" --threads $(CHECK_THREADS)
+	  --work $(CHECKS_DIR)/scan_sim --flow-log $(LOG_DIR)/cts.log --verilator "$(VERILATOR)" --threads $(CHECK_THREADS)
 
 # The scan check must fail on a chain whose middle flop cannot shift
 scan-sim-bad:
@@ -326,7 +327,15 @@ own-checks: $(BUILD_DIR)/3_place.def
 	  if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	  echo "own-checks: PASS: $(OWN_CHECKS)"
 
-LAYOUT_CHECKS ?= clock-tree node-address
+# Chains, floorplan and pins of the clock-tree stage, whose chains are the final ones
+check-chains: $(BUILD_DIR)/4_cts.def
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== check-chains: $(BUILD_DIR)/4_cts.def"
+	@python3 flow/check_floorplan.py --def $(BUILD_DIR)/4_cts.def --floorplan $(BUILD_DIR)/2_floorplan.def > $(CHECKS_DIR)/check_chains.log 2>&1 || \
+	  { grep FAIL $(CHECKS_DIR)/check_chains.log; echo "check-chains: FAIL"; exit 1; }
+	@grep -E "^pass: chain|^pass: synchronizer" $(CHECKS_DIR)/check_chains.log
+
+LAYOUT_CHECKS ?= clock-tree node-address check-chains
 layout-checks: $(BUILD_DIR)/6_final.def
 	@failed=""; for check in $(LAYOUT_CHECKS); do \
 	  $(MAKE) --no-print-directory -o $(BUILD_DIR)/6_final.def $$check || failed="$$failed $$check"; done; \
@@ -342,3 +351,4 @@ own-checks-bad:
 
 .PRECIOUS: $(BUILD_DIR)/%.stamp
 FORCE:
+

@@ -644,11 +644,23 @@ the parent compare and the three-way address select get 675 ps with 30 ps of
 uncertainty, and the loop logic is budgeted at 500 ps. The address pins need
 50 ps of hold, so hold delay goes on the register inputs ahead of the select.
 
-Flops are swapped for scan flops after the floorplan and stitched by location
-after a first global placement into sixteen chains: fifteen on ``clk_core``
-of 1,085 or 1,086 flops and one on ``clk_cfg`` of 90. The synchronizers'
-stages ahead of the last stay out of the chains, and ``scan_en`` has its own
-buffer tree.
+Flops are swapped for scan flops after the floorplan and form sixteen
+chains: fifteen on ``clk_core`` of 1,085 or 1,086 flops and one on
+``clk_cfg`` of 90. The synchronizers' stages ahead of the last stay out of the
+chains, so no chain passes through or ends on a first stage, and ``scan_en``
+has its own buffer tree. Both ends of every chain are at the south scan pins.
+
+The chains are stitched twice. A first stitch by location after global
+placement gives every scan input a timed path for placement and repair. Once
+the clock trees are built, and before hold repair, the chains are cut and
+stitched again in the order of the clock leaves: flops on one leaf net follow
+each other, so a link sees almost no skew and needs no hold buffer. Each
+clock's leaves are sorted from west to east by their mean position and cut
+into strips of equal flop count, and the leaf at each cut is split between
+two chains. Each strip runs up its west half and down its east half, leaf by
+leaf, and only the links between two leaves can need hold delay. Chains
+stitched by location alone joined flops on different leaves, and hold repair
+at FF put about 8,000 buffers on their links.
 
 Power grid and layers
 ---------------------

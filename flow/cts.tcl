@@ -3,6 +3,7 @@
 source flow/read_layout.tcl
 source flow/checks.tcl
 source flow/timing.tcl
+source flow/scan.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -79,6 +80,13 @@ dict for {name root} $sram_clocks {
 }
 global_connect
 
+# Stitch the scan chains again in the order of the clock leaves
+# Chains stitched by location before the trees joined flops on different leaves, and hold repair then buffered most of their direct links.
+set core_chains [expr {$scan_chains - $scan_cfg_chains}]
+set lengths [restitch_scan_chains [list clk_core $core_chains clk_cfg $scan_cfg_chains]]
+global_connect
+puts "scan: [llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+
 # Read the constraints again with the trees built
 # The port budgets then count from the mean arrival of the registers' clocks.
 set clock_tree_built 1
@@ -103,6 +111,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corners cts
 count_cells cts
+count_hold_buffers cts
 
 # Check the design with its trees
 check_macros

@@ -15,6 +15,7 @@ read_spef $final_root.spef
 # Report timing at both corners
 report_corners final
 count_cells final
+count_hold_buffers final
 
 # Check the final design
 set antennas [check_antennas -report_file $::env(REPORT_DIR)/final_antennas.txt]

@@ -40,6 +40,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_corners groute_repaired
+count_hold_buffers groute_repaired
 if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < $route_wns_floor} {
   error "setup is too far from closure to start detailed routing"
 }

@@ -101,3 +101,39 @@ proc check_tree_endpoints {} {
   }
   puts "check: every endpoint is constrained; [llength $idle] input ports drive nothing"
 }
+
+# Count the hold buffers, and those whose buffer tree ends only at scan inputs
+proc count_hold_buffers {stage} {
+  set total 0
+  set scan_only 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^hold\d+$} [$inst getName]]} {
+      continue
+    }
+    incr total
+    set nets [list [[$inst findITerm Y] getNet]]
+    set pins {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[llength [$net getBTerms]]} {
+        lappend pins port
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set reader [$iterm getInst]
+        if {[regexp {^hold\d+$} [$reader getName]]} {
+          lappend nets [[$reader findITerm Y] getNet]
+        } else {
+          lappend pins [[$iterm getMTerm] getName]
+        }
+      }
+    }
+    if {[llength $pins] && [lsort -unique $pins] eq "SI"} {
+      incr scan_only
+    }
+  }
+  puts "timing: $stage $total hold buffers, $scan_only of them feed only scan inputs"
+}

@@ -72,7 +72,7 @@ driver = "BUFx2_ASAP7_75t_R"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and the chains are stitched by location after global placement"
+reason = "scan flops are swapped after the floorplan, and the chains are stitched by location after global placement and again in clock-leaf order after the clock trees"
 
 # Power
 [power]
