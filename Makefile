@@ -219,7 +219,7 @@ ci:
 
 # Project checks beside sign-off
 .PHONY: own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
-  node-address node-address-bad check-chains layout-checks
+  node-address node-address-bad check-chains layout-checks signoff
 CHECKS_DIR = $(BUILD_DIR)/checks
 CHECK_THREADS ?= 4
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
@@ -349,6 +349,24 @@ own-checks-bad:
 	  if [ -n "$$failed" ]; then echo "own-checks-bad: FAIL:$$failed"; exit 1; fi; \
 	  echo "own-checks-bad: PASS: every check failed on its bad case"
 
+# Whole sign-off
+# The layout is built to GDS, then the sign-off command and every project check run, and the target fails when any of
+# them fails. The command's verdict counts as passed when it is SIGNOFF PASS, or SIGNOFF OPEN, where every failure is
+# listed in signoff/pending.
+SIGNOFF_OUT ?= build/signoff/whole
+signoff: final
+	@mkdir -p $(LOG_DIR)
+	@echo "== signoff: signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)"
+	@failed=""; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) > $(LOG_DIR)/signoff.log 2>&1 || failed=" signoff-run"; \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(LOG_DIR)/signoff.log | tail -1); \
+	  grep -E '^(FAIL|OPEN|fail|open)' $(LOG_DIR)/signoff.log || true; \
+	  echo "signoff: verdict: $${verdict:-none}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed="$$failed verdict";; esac; \
+	  for check in own-checks layout-checks; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	  echo "signoff: PASS: $$verdict, own-checks and layout-checks"
+
 .PRECIOUS: $(BUILD_DIR)/%.stamp
 FORCE:
-
