@@ -284,7 +284,8 @@ proc chain_head_net {port_name} {
   error "$port_name reaches no scan input"
 }
 
-# Follow a chain's output port back through its buffers to the input pin that the last flop drives
+# Follow a chain's output port back through the buffers that serve it alone, to the input pin where the chain ends
+# The walk stops at a net with other readers, since repair may have fed the output buffer from an inverter of the logic, and moving that inverter's input would change the function.
 proc chain_tail_pin {port_name} {
   set net [[[ord::get_db_block] findBTerm $port_name] getNet]
   set tail ""
@@ -294,10 +295,7 @@ proc chain_tail_pin {port_name} {
       break
     }
     set inst [$driver getInst]
-    if {[string match "SDFH*" [[$inst getMaster] getName]]} {
-      if {$tail eq ""} {
-        error "$port_name is driven by [$inst getName] without a buffer"
-      }
+    if {[string match "SDFH*" [[$inst getMaster] getName]] && $tail ne ""} {
       return $tail
     }
     if {![is_repeater $inst]} {
@@ -305,6 +303,15 @@ proc chain_tail_pin {port_name} {
     }
     set tail [$inst findITerm A]
     set net [$tail getNet]
+    set readers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr readers
+      }
+    }
+    if {$readers > 1 || [llength [$net getBTerms]]} {
+      return $tail
+    }
   }
   error "$port_name is not driven by a scan flop through buffers"
 }
