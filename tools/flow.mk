@@ -21,7 +21,9 @@ endef
 
 # Equivalence of the placed netlist with the RTL
 # The reference and the netlist lose scan_out, scan_en is held low, and the job runs in the build's real folder with its inputs one folder below, as the checker asks.
-EQUIV_DIR = $(BUILD_DIR)/equiv
+# A later netlist, such as 6_final.v, can be given as EQUIV_NETLIST with an EQUIV_DIR of its own.
+EQUIV_DIR ?= $(BUILD_DIR)/equiv
+EQUIV_NETLIST ?= $(BUILD_DIR)/3_place.v
 EQUIV_WALL_S ?= 1800
 equiv: $(BUILD_DIR)/3_place.def
 	@rm -rf $(EQUIV_DIR)
@@ -29,7 +31,7 @@ equiv: $(BUILD_DIR)/3_place.def
 	@echo "== equiv: gatesyn ref"
 	@gatesyn ref --top $(DESIGN_TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	  -o $(EQUIV_DIR)/inputs/ref.v $(RTL_FILES) > $(LOG_DIR)/reference.log 2>&1 || { tail -20 $(LOG_DIR)/reference.log; exit 1; }
-	@perl -0pe 's/,\s*scan_out\)/)/; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' $(BUILD_DIR)/3_place.v > $(EQUIV_DIR)/inputs/net.v
+	@perl -0pe 's/,\s*scan_out\)/)/; s/output \[15:0\] scan_out;/wire [15:0] scan_out;/' $(EQUIV_NETLIST) > $(EQUIV_DIR)/inputs/net.v
 	@cp -r $(BUILD_DIR)/synth_stages $(EQUIV_DIR)/inputs/stages
 	@{ echo "input_paths:"; \
 	   echo "  - ['inputs/ref.v', 'inputs/ref.v.boxes']"; \
