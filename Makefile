@@ -353,12 +353,14 @@ own-checks-bad:
 # The layout is built to GDS, then the sign-off command and every project check run, and the target fails when any of
 # them fails. The command's verdict counts as passed when it is SIGNOFF PASS, or SIGNOFF OPEN, where every failure is
 # listed in signoff/pending.
+# SIGNOFF_ARGS passes more options, such as --record after a change that moves the recorded figures on purpose.
 SIGNOFF_OUT ?= build/signoff/whole
+SIGNOFF_ARGS ?=
 signoff: final
 	@mkdir -p $(LOG_DIR)
-	@echo "== signoff: signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)"
+	@echo "== signoff: signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)"
 	@failed=""; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) > $(LOG_DIR)/signoff.log 2>&1 || failed=" signoff-run"; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(LOG_DIR)/signoff.log 2>&1 || failed=" signoff-run"; \
 	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(LOG_DIR)/signoff.log | tail -1); \
 	  grep -E '^(FAIL|OPEN|fail|open)' $(LOG_DIR)/signoff.log || true; \
 	  echo "signoff: verdict: $${verdict:-none}"; \
