@@ -39,6 +39,11 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
 17   M9 at a 25 um pitch         final       29.9    0.0        13.5     25 / 0    0      not kept
 18   port nets and bypass cells  final       28.3    0.0        10.6     59 / 0    0      21769 (61%)
      kept out of repair
+19   3:2 die, chains stitched    final       33.2    0.0        11.7     67 / 0    0      21148 (59%)
+     again by clock leaf (not
+     equal to the RTL)
+20   restitch kept off the       final       34.5    0.0        12.7     57 / 0    0      21125 (59%)
+     logic's inverters
 ===  ==========================  ==========  ======  =========  =======  ========  =====  ===============
 
 The records:
@@ -61,6 +66,10 @@ The records:
   start state and the core reset crossing.
 - ``10_third_signoff.rst``: runs 15 to 18 on the frozen RTL, the static IR
   drop at the bump sites, and the third whole sign-off run, on run 18.
+- ``11_outline_scan.rst``: runs 19 and 20, the die at exactly 3:2 and the
+  scan chains stitched again by clock leaf after the trees, which took the
+  hold buffers on scan links from 8,172 to 348, the inverter that run 19's
+  restitch moved, and the whole sign-off run on run 20.
 - ``signoff.csv``: the main figures of the third whole sign-off run, written
   by ``signoff run --record``; the sign-off's record check compares later
   runs with it.

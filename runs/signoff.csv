@@ -4,16 +4,16 @@ halley_dec,bench_cycles,44418
 halley_dec,bench_round_update_cycles,483
 halley_dec,bench_window_cycles,583
 halley_dec,bench_window_wait_cycles,607
-halley_dec,cell_area_um2,12656
-halley_dec,core_area_um2,35977.4
-halley_dec,die_area_um2,37667.3
+halley_dec,cell_area_um2,12011.8
+halley_dec,core_area_um2,35610.2
+halley_dec,die_area_um2,37294.5
 halley_dec,excepted_endpoints,348
 halley_dec,exceptions,14
-halley_dec,hold_slack_ns,0.010159
+halley_dec,hold_slack_ns,0.012313
 halley_dec,max_delays_ns,1
 halley_dec,period_ns,1
-halley_dec,power_mw,62.4404
-halley_dec,setup_slack_ns,0.033562
+halley_dec,power_mw,63.0179
+halley_dec,setup_slack_ns,0.042525
 halley_dec,synth_cells,64289
 halley_dec,timed_endpoints,68112
-halley_dec,wire_length_um,560027
+halley_dec,wire_length_um,578382
