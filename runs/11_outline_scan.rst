@@ -194,8 +194,7 @@ check-floorplan-   pass: the turned macro and the die aspect both fail
 bad
 equiv              pass on ``3_place.v`` and on ``6_final.v``
 early              SIGNOFF PARTIAL, 5 of 5 passed (lock, placement,
-                   exceptions, constrained, sdc), on run 19's placement,
-                   which run 20 repeats
+                   exceptions, constrained, sdc)
 scan-sim           pass: 16 chains, 16,371 flops, 320-bit patterns, on
                    ``6_final.v``
 xprop              pass: power_up, core_reset and cfg_reset
