@@ -6,7 +6,8 @@ it and who worked concrete cases through it. A second reading of the plan and
 the requirements found five more cases (D1 to D5). The revised matching
 engine (specification, "Revised matching engine") was reviewed the same way
 before its RTL, with the requirements and the specification alone, and its
-findings are rows E1 to E8. The rows that name a revised-engine testbench
+findings are rows E1 to E8. A second reviewer read the section after those
+fixes and found rows E9 to E12. The rows that name a revised-engine testbench
 case are not covered yet, because that RTL does not exist yet. Each row gives the failing
 case, its severity, what was changed, and the testbench run or layout run
 that covers it. Runs are named as in the testbench's table
@@ -96,7 +97,8 @@ that covers it. Runs are named as in the testbench's table
      - Three staging words; patch ``p``'s data words issue before patch
        ``p + 2``'s beats are taken
      - ``directed`` (patch 0 and 1 boundary), staging occupancy assertion
-       in every run
+       in every run, ``workload`` (every beat taken at the ingress pace
+       that the three staging words set)
    * - R10
      - A core reset alone reopened the link while the host still held the
        old configuration
@@ -178,12 +180,13 @@ that covers it. Runs are named as in the testbench's table
        with the overrun mark; without leakage the mean is about 320
      - high
      - Open. The window service stays within 660 cycles, as the limit
-       intends, but an overrun window's corrections are incomplete. The
-       engine needs fewer steps per window (growth that visits only the
-       boundary of odd clusters, or several node reads a cycle), which
-       changes the architecture and needs its own review
-     - ``workload`` (``OVERRUN_COUNT`` is compared with the model, 27 of 48
-       windows)
+       intends, but an overrun window's corrections are incomplete. A step
+       profile (``runs/13_step_profile.rst``) led to the revised engine of
+       the specification, reviewed in rows E1 to E12, whose model overruns
+       7 of the 48 windows and 20% of 10,000 windows at these rates (0.64%
+       without leakage). Its RTL is not in the design yet
+     - ``workload`` (``FIGURE window_overruns``, 27 of 48 windows, held to
+       ``OVERRUN_COUNT`` and to the model)
    * - D7
      - After 65,536 rounds the 16-bit round number wraps; windows close only
        when ``R >= 8``, so one window per patch is skipped at the wrap, and
@@ -290,3 +293,36 @@ that covers it. Runs are named as in the testbench's table
        a new entry
      - Model test ``test_measurement_error_steps``, which counts ``W`` of a
        window by hand
+   * - E9
+     - Two appends into one node word on consecutive steps: the second write
+       was built from a copy read before the first, so the first record went
+       back to 0, the node was appended twice and the tree stopped spanning
+     - high
+     - Every record write merges the word as read with the records written
+       to it since (at most the two writes before it), as the engine above
+       does for its node writes (R13)
+     - A revised-engine testbench case with a lone defect whose neighbours
+       share a word, and an erased edge inside one word (not written yet)
+   * - E10
+     - A pipeline that judges in the step of a record write, or starts the
+       next erased edge's reads early, reached a lower ``W`` than the rules,
+       so the RTL and the model could disagree near the guard
+     - medium
+     - A record write takes the port for a step in which a visit judges
+       nothing, and the next erased edge's reads start after the last step
+       of the one before
+     - Model test ``test_measurement_error_steps``, and the RTL's step count
+       compared with the model on every window (not run yet)
+   * - E11
+     - With ``PEEL_RESERVE`` at 0 and ``STEP_LIMIT`` at 600 an overrun
+       window could end at ``W = 675``, past 660 cycles
+     - low
+     - The bound on ``W`` is stated for ``STEP_LIMIT`` at most 640 and
+       ``STEP_LIMIT - PEEL_RESERVE`` at most 570; the reset values give 611
+     - ``step_limit`` run (reset values; other values not run)
+   * - E12
+     - An erased edge past the 32-edge list was judged at weight 0 by one
+       reading and at its programmed weight by another
+     - low
+     - Every judgement in growth takes the programmed weight
+     - Model tests of the revised engine

@@ -253,6 +253,17 @@ commits all eight of its rows.
 
 Closed windows wait in a queue of 16 in closing order. The loader reads slots
 ``R - 16`` to ``R`` into a free node bank, and the engine then takes the bank.
+A node bank is freed at the edge at which the engine hands the last beat of
+its window to the correction output register, so at least one edge before that
+beat can be taken at the port. The loader takes the window at the head of the
+queue at the next edge, provided that it is idle and the other bank holds no
+window of the same patch, and its first history read is granted at the edge
+after that. This loader start latency is two cycles from the edge that frees
+the bank. A history write, the read that an invalid round's word needs or a
+previous-syndrome read in the same cycle goes first and delays the first read
+by one cycle each. A window's loading has started once its first read is
+granted.
+
 A queued window whose loading has not started when its patch closes round
 ``R + 5`` (which overwrites slot ``R - 16``) is dropped: it is counted in
 ``DROP_COUNT``, sets ``STATUS.dropped``, clears the patch's carry bits, and is
@@ -465,7 +476,18 @@ Node reads. The node bank's read data is registered at the macro pins and
 judged in the following cycle, so a read issued in one step is judged two
 steps later. A read's address comes from registers (the member's node, the
 edge code and a table of each check's space neighbours), never from read
-data, so reads can be issued before earlier ones are judged.
+data, so reads can be issued before earlier ones are judged. The data of
+reads in flight is held while a walk or a record write stalls the
+judgements. An edge to ``B`` takes its read step like any other, with no
+node read. The weight of every judgement is the programmed one (0 in the
+erasure phase), taken from the window's weight registers as above.
+
+Record writes. A record write takes the bank's port for a step. In a visit
+nothing is judged in that step, and in the erasure phase the record of a new
+node ``a`` is written in the step that judges the far end. The bank has no write mask, so the word is built from the
+copy that was read, merged with every record written to the same word since
+that read (at most the two writes before it), because eight records share a
+word and two appends into one word can follow each other.
 
 Start. The engine reads the defect list and then the edge list a word a
 step. The defects enter the table at their list positions as the words
@@ -483,7 +505,7 @@ with ``r`` the radii:
 * ``u`` outside every cluster: if ``r(v) >= w``, ``u`` is appended with tree
   parent ``v``, the edge's code seen from ``u``, ``v``'s cluster and radius 0,
   and both ends of the edge are settled. Its record is written in the next
-  step, which delays every later read by one (1 step). If the table is full,
+  step (1 step). If the table is full,
   the window is marked overrun and growth ends.
 * ``u`` in ``v``'s cluster: both ends are settled.
 * ``u`` in another cluster: if ``r(v) + r(u) >= w``, both ends are settled and
@@ -497,7 +519,7 @@ joined to ``B``, ``v``'s tree is re-rooted at ``v`` and hung from ``u``; else
 ``u``'s tree is re-rooted at ``u`` and hung from ``v``. Re-rooting walks from
 the member to its tree root and reverses each tree edge, two members a step,
 so a walk over ``L`` members (the start included) costs ``ceil(L / 2)``
-steps. The joined cluster takes the lower number, its parity is the
+steps, for a join to ``B`` as for any other. The joined cluster takes the lower number, its parity is the
 exclusive or of the two, and it is joined to ``B`` if either was. The
 relabel is made in the walk's first step, and the next judgement waits for
 the walk, so it sees the joined cluster. When two clusters that are both
@@ -507,7 +529,8 @@ its own ``BOUND`` edge, and the joined tree keeps the other one.
 Erasures. Before each listed edge ``(a, code)``, if
 ``W + PEEL_RESERVE + 3 > STEP_LIMIT`` the window is marked overrun and the
 rest of the edges and all growth are skipped. Node ``a`` and the far end are
-read in two steps and judged in the next two (4 steps). If ``a`` is outside
+read in two steps and judged in the next two (4 steps), and the reads of the
+next edge start only after this edge's last step. If ``a`` is outside
 every cluster it is appended as an even cluster of its own before the far
 end is judged, and its record is written beside the second judgement; if the
 table is full, the window is marked overrun and growth is skipped. The far
@@ -532,8 +555,8 @@ Growth. Iterations repeat while any member is active:
 Peeling. Each member with its defect bit set, in index order, walks its tree
 from itself to the tree root and toggles every edge on the way, the edge to
 ``B`` included. Each walk toggles two edges a step, so a walk of ``T`` edges
-costs ``ceil(T / 2)`` steps and a defect that is its own tree root costs
-none. Before each step, if ``W + 3 > STEP_LIMIT`` the window is marked
+costs ``ceil(T / 2)`` steps. A defect that is its own tree root costs none,
+and one that hangs from ``B`` has ``T = 1``. Before each step, if ``W + 3 > STEP_LIMIT`` the window is marked
 overrun and peeling ends. Toggling is as for the engine above.
 
 Output. Three beats (3 steps), as above.
@@ -541,10 +564,21 @@ Output. Three beats (3 steps), as above.
 The step limit stays as a guard, with the same registers and reset values.
 Growth is checked against it only between visits, so ``W`` can pass the
 guard by one visit: at most six judgements, two steps of latency and the
-walks of up to six joins, whose trees hold at most 127 members in all
-(67 steps), 75 steps together. With the reset values (600 and 64) growth
-ends by ``W = 608``, peeling is then skipped, and the output ends by 611,
-within 660 cycles when ``corr_ready`` is high.
+walks of up to six joins over at most 128 members in all (67 steps), 75
+steps together. Growth therefore ends by ``STEP_LIMIT - PEEL_RESERVE + 72``,
+and peeling by ``STEP_LIMIT - 2``, and the output adds 3. With the reset
+values (600 and 64) that is 611, within 660 cycles when ``corr_ready`` is
+high. The bound holds while ``STEP_LIMIT`` is at most 640 and
+``STEP_LIMIT - PEEL_RESERVE`` at most 570; other values leave it to the
+programmer. A window whose growth passes the guard is emitted with the
+overrun mark even if it has finished.
+
+Visit order. The next member is chosen in the step after the previous
+visit's last judgement, from the table as that judgement left it, and its
+first read is issued in the same step. That path (the choice among 128
+entries, the node look-up, the neighbour table and the address select) must
+fit one period. The RTL may make the choice earlier, as long as the member
+chosen and ``W`` stay as defined here.
 
 Cost. Each table entry grows from 23 to 43 bits, 2,560 more registers, and
 the one-cycle relabel, the radius increment of every entry, the choice of
@@ -616,6 +650,13 @@ Each macro stands behind a wrapper (``sram_256x64``, ``sram_256x128``,
 ``sram_256x256``). The macros have no write mask, so every write is a whole
 word built from the latest copy of that word. After a core reset the
 initialization writes all 256 words of every bank in 256 cycles.
+
+A macro is enabled only in a cycle in which it is read or written for an
+update, a window or a register access. No macro is enabled while its domain
+is in reset, and none while the block is idle, that is once every update of
+the last round has been written, every closed window has left and no
+register access is in flight. An idle block's SRAMs then draw no access
+power.
 
 Units
 -----
@@ -714,14 +755,31 @@ The outline is a rectangle of aspect 3:2, wider than tall, sized for 56%
 starting utilization: standard-cell area after synthesis and the scan swap,
 plus the SRAM area, over the core. The frozen RTL gives 11,038 um2 of cells
 after the scan swap, and the eight SRAMs take 9,113 um2 (five 256x64 at
-702 um2, two 256x128 at 1,404 um2 and one 256x256 at 2,793 um2), so the core
-needs 20,151 / 0.56 = 35,984 um2. At 3:2 that is 232.3 x 154.9 um. The flow
-rounds the height to whole 2.16 um steps (the least common multiple of the
-0.27 um row height and the 0.144 um M4 pitch) and the width to 0.216 um, and
-keeps the area, which gives a core of 231.34 x 155.52 um in a die of
-235.66 x 159.84 um, 2.16 um larger on each side. The RTL is frozen, and this
-outline is held in the floorplan settings, so later netlists keep it. A later
-RTL change needs a reason from a report, a review or a failing test.
+702 um2, two 256x128 at 1,404 um2 and one 256x256 at 2,793 um2), 20,151 um2
+in all.
+
+The die is exactly 3:2. Its height is a whole number of 2.16 um steps (the
+least common multiple of the 0.27 um row height and the 0.048 um M4 pitch),
+and its width is 1.5 times that, a whole number of 0.054 um sites. The core
+sits one step inside the die on every side. Rows then stay on the M2 track
+pattern, macros flush with any core edge keep their M4 pins on track, and the
+power straps keep their offsets from the core. At 73 steps the die is
+236.52 x 157.68 um (37,295 um2) around a core of 232.2 x 153.36 um, and the
+netlist starts at 56.6%. The neighbouring sizes start at 58.2% (72 steps)
+and 55.0% (74 steps, whose 38,323 um2 exceed the specification's die area of
+37,700 um2). A die of 237.6 x 158.4 um around a core of 233.28 x 155.52 um
+would start nearer, at 55.5%, but 158.4 um is not a whole number of rows,
+and its core would start 1.44 um up, off the row pattern.
+
+This outline replaced the first one of the frozen RTL after the freeze, for
+the specification's 3:2 alone. The first had a core 72 steps tall and let
+the width take the utilization exactly, which gave a core of
+231.34 x 155.52 um in a die of 235.66 x 159.84 um, an aspect of 1.474. The
+outline is held in the floorplan settings. The reworked matching engine must
+fit into it, so its extra cells raise the starting utilization and the die
+is not resized for them. The floorplan check holds the die to exactly 3:2 in
+database units, and the target check holds the starting utilization nearer
+56% than that of the 3:2 dies one step smaller and larger.
 
 Data flow west to east. The readout pins are on the west edge, the posterior
 banks in the west half beside the lanes, the history bank at the centre of the
@@ -770,11 +828,23 @@ the parent compare and the three-way address select get 675 ps with 30 ps of
 uncertainty, and the loop logic is budgeted at 500 ps. The address pins need
 50 ps of hold, so hold delay goes on the register inputs ahead of the select.
 
-Flops are swapped for scan flops after the floorplan and stitched by location
-after a first global placement into sixteen chains: fifteen on ``clk_core``
-of 1,085 or 1,086 flops and one on ``clk_cfg`` of 90. The synchronizers'
-stages ahead of the last stay out of the chains, and ``scan_en`` has its own
-buffer tree.
+Flops are swapped for scan flops after the floorplan and form sixteen
+chains: fifteen on ``clk_core`` of 1,085 or 1,086 flops and one on
+``clk_cfg`` of 90. The synchronizers' stages ahead of the last stay out of the
+chains, so no chain passes through or ends on a first stage, and ``scan_en``
+has its own buffer tree. Both ends of every chain are at the south scan pins.
+
+The chains are stitched twice. A first stitch by location after global
+placement gives every scan input a timed path for placement and repair. Once
+the clock trees are built, and before hold repair, the chains are cut and
+stitched again in the order of the clock leaves: flops on one leaf net follow
+each other, so a link sees almost no skew and needs no hold buffer. Each
+clock's leaves are sorted from west to east by their mean position and cut
+into strips of equal flop count, and the leaf at each cut is split between
+two chains. Each strip runs up its west half and down its east half, leaf by
+leaf, and only the links between two leaves can need hold delay. Chains
+stitched by location alone joined flops on different leaves, and hold repair
+at FF put about 8,000 buffers on their links.
 
 Power grid and layers
 ---------------------
@@ -795,6 +865,6 @@ over the block: 16 um pads on a 50 um pitch for each rail, VSS and VDD
 alternating every 25 um along rows 50 um apart. The rows are centred on the
 die, so that one row crosses each pair of posterior banks, and the first VSS
 column stands over the first VSS strap. Each pad feeds its rail at five
-points on the strap under it. A pad with no strap of its rail under it, as
-at the east edge, feeds nothing. ``flow/power_sources.py`` writes these
+points on the strap under it. A pad with no strap of its rail under it
+feeds nothing. ``flow/power_sources.py`` writes these
 points from the final layout into ``signoff/power_sources.toml``.

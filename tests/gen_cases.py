@@ -81,6 +81,9 @@ OP_TEST_MODE_RESET = 0x1E
 OP_TEST_MODE = 0x1F
 OP_CFG_RESET_HELD = 0x20
 OP_EXPECT_KEPT = 0x21
+OP_OVERRUN_FIGURE = 0x22
+OP_EXPECT_IDLE = 0x23
+OP_BEAT_PACE = 0x24
 
 # Correction link modes
 READY_LOW = 0
@@ -107,8 +110,19 @@ LATENCY_LIMIT = 9
 WORKLOAD_ROUND_CYCLES = 1000
 WAIT_ROUNDS = 4
 
+# Ingress pace, from the interface's readout link: the cycle in which each patch's first beat is taken in a round
+# offered back to back
+PATCH_FIRST_BEAT = (0, 20, 40, 90, 130, 170, 210, 251, 291, 331, 371, 412)
+
+# Loader start latency, from the specification's Windows section: the first history read of a waiting window is
+# granted two cycles after the edge that frees a node bank, one cycle later for each history write or previous-
+# syndrome read that meets it. In rounds without framing errors, at most one of each can meet it.
+LOADER_START_CYCLES = 2
+LOADER_CONTENTION_CYCLES = 2
+
 WINDOW_TIMEOUT = 30000
 KEPT_MARGIN = 40
+IDLE_CYCLES = 100
 QUICK_STEPS = 100
 RESET_CYCLES = 12
 POWER_UP_CFG_CYCLES = 10
@@ -278,6 +292,16 @@ class Case:
         self.emit(OP_SEND, b=self.unsent)
         self.unsent = 0
 
+    def check_pace(self, first):
+        """Hold a round offered back to back to the ingress pace of the interface's readout link."""
+        entries = self.beats[first:first + BEATS_PER_ROUND]
+        for k, entry in enumerate(entries):
+            last = k % BEATS_PER_PATCH == BEATS_PER_PATCH - 1
+            if entry >> 72 & 0xFF or (entry >> 64 & 0xF) != k // BEATS_PER_PATCH or bool(entry >> 68 & 1) != last:
+                raise RuntimeError(f"{self.name}: the round from beat {first} is not offered back to back in order")
+        for patch, offset in enumerate(PATCH_FIRST_BEAT):
+            self.emit(OP_BEAT_PACE, a=BEATS_PER_PATCH, b=first + BEATS_PER_PATCH * patch, c=first, d=offset)
+
     def send_async(self):
         self.emit(OP_SEND_ASYNC, b=self.unsent)
         self.unsent = 0
@@ -297,6 +321,8 @@ class Case:
         self.emit(OP_WAIT_SENT)
         self.wait_windows()
         self.wait_cycles(600)
+        self.emit(OP_EXPECT_IDLE, b=IDLE_CYCLES)
+        self.cycles += IDLE_CYCLES
         self.emit(OP_CHECK_SEGMENT, b=len(self.model.windows) - self.segment_base)
 
     def check_counters(self, minimum_lost=0):
@@ -392,8 +418,9 @@ def case_workload():
     case.pace(WORKLOAD_ROUND_CYCLES)
     workload = Workload(seed=11)
     for round_number in range(40):
-        case.offer(workload.round())
+        first = case.offer(workload.round())
         case.send()
+        case.check_pace(first)
         if round_number % 5 == 4:
             case.wait_cycles(150)
             case.read(UPDATE_SIGNATURE)
@@ -403,6 +430,8 @@ def case_workload():
     case.figure(FIGURE_WINDOW, WINDOW_CYCLES_MAX, WINDOW_LIMIT, line=True)
     case.figure(FIGURE_WINDOW_WAIT, WINDOW_WAIT_MAX, WAIT_ROUNDS * WORKLOAD_ROUND_CYCLES, line=True)
     case.figure(FIGURE_LATENCY, ANCILLA_LATENCY_MAX, LATENCY_LIMIT, line=True)
+    case.emit(OP_OVERRUN_FIGURE)
+    case.cycles += 40
     case.emit(OP_PORT_STATS)
     return case
 
@@ -639,7 +668,8 @@ def case_backpressure():
     # Hold a window after its header until the third window behind it is about to be dropped. That window waits
     # while the first sits at the output and the next two fill the node banks, and it must load once corr_ready
     # rises shortly before its patch closes round R + 5. Rounds without errors come first, so that every window
-    # decodes in a few steps and the loader starts it soon after corr_ready rises.
+    # decodes in a few steps. A node bank is freed at least an edge before its window's last beat is taken at the
+    # port, so the first history read comes at most the slack below after that beat.
     case.note("corr_ready raised just before a waiting window would be dropped")
     workload.data_error = workload.measurement_error = workload.leakage = 0.0
     sparse_rounds(case, workload, 18)
@@ -656,7 +686,8 @@ def case_backpressure():
     case.emit(OP_CORR_READY, b=READY_STALL_AFTER_HEADER)
     case.emit(OP_WAIT_BEAT, b=deadline - KEPT_MARGIN)
     case.emit(OP_CORR_READY, b=READY_HIGH)
-    case.emit(OP_EXPECT_KEPT, b=kept.position, c=ahead.position, d=deadline)
+    slack = LOADER_START_CYCLES - 1 + LOADER_CONTENTION_CYCLES
+    case.emit(OP_EXPECT_KEPT, a=slack, b=kept.position, c=ahead.position, d=deadline)
     case.note("corr_ready high again")
     case.drain()
     case.check_counters(minimum_lost=1)
