@@ -717,6 +717,13 @@ def dense_round(workload, rates):
     return beats
 
 
+def unlisted_defect_appends(record):
+    """Defects past the list limit that the engine appends as free nodes."""
+    defects, _, _ = load_window(record.words, record.carry_in, defect_limit=len(record.words) * CHECKS, unique_edges=True)
+    unlisted = set(defects[DEFECT_LIMIT:])
+    return [event[1] for event in window_trace(record) if event[0] == "write" and event[1] in unlisted]
+
+
 def case_step_limit():
     case = Case("step_limit")
     workload = Workload(seed=61, **SPARSE)
@@ -741,6 +748,10 @@ def case_step_limit():
         case.emit(OP_GAP_CHECK, b=second.position, c=WINDOW_LIMIT)
     case.figure(FIGURE_WINDOW, WINDOW_CYCLES_MAX, WINDOW_LIMIT)
 
+    # Defects past the list limit of 64 hold record 0, so a judgement must take them as free nodes and append them
+    crowded = [r for r in case.records() if unlisted_defect_appends(r)]
+    if not any(r.overrun for r in crowded):
+        raise RuntimeError("step_limit: no window appends a defect past the list limit")
 
     # A small limit with the engine idle
     case.note("STEP_LIMIT 150 with patches 1 and 7 dense")
