@@ -7,8 +7,7 @@ the requirements found five more cases (D1 to D5). The revised matching
 engine (specification, "Revised matching engine") was reviewed the same way
 before its RTL, with the requirements and the specification alone, and its
 findings are rows E1 to E8. A second reviewer read the section after those
-fixes and found rows E9 to E12. The rows that name a revised-engine testbench
-case are not covered yet, because that RTL does not exist yet. Each row gives the failing
+fixes and found rows E9 to E12. Each row gives the failing
 case, its severity, what was changed, and the testbench run or layout run
 that covers it. Runs are named as in the testbench's table
 (``tests/README.rst``).
@@ -131,7 +130,8 @@ that covers it. Runs are named as in the testbench's table
        eight-record word undoes a union made since
      - medium
      - Every node write merges into the latest copy of its word
-     - ``directed`` (two unions into one word on consecutive steps)
+     - The engine with this write was replaced by the revised one, whose
+       counterpart is E9
    * - D1
      - A measurement error in a window's last committed round is paired
        inside that window, but the next window, loaded from the raw history,
@@ -247,8 +247,8 @@ that covers it. Runs are named as in the testbench's table
      - high
      - The relabel is made in the first step of the join's walk, and the
        next judgement waits for the walk
-     - A revised-engine testbench case with a join followed by an edge
-       into the joined cluster in one visit (not written yet)
+     - ``directed`` (patch 11: check 21 joins the even cluster of checks
+       17, 22 and 25 and then judges its edge to 25 in the same visit)
    * - E4
      - The cost paragraph counted 45 bits an entry and about 4,000 cells,
        short of the fields listed and of the look-up, walk and relabel
@@ -265,17 +265,17 @@ that covers it. Runs are named as in the testbench's table
        the wrong edge
      - medium
      - A defect past the list limit gets the record 0
-     - A revised-engine testbench case with more than 64 defects (not
-       written yet); the window is marked overrun
+     - ``step_limit`` (dense windows of up to 206 defects, marked
+       overrun, in which defects past the list are appended as free
+       nodes)
    * - E6
      - In the erasure phase the next edge's read could be issued before an
        append of the same node was written, so the node was appended twice
      - medium
      - No read of the next edge is issued before this edge's records are
        written; an edge costs four steps besides its append and walk
-     - A revised-engine testbench case with an ancilla flagged in one row
-       and a data qubit's edge of the next row on the same check (not
-       written yet)
+     - ``erasure`` (ancilla 4 flagged in one row, then data qubit 10,
+       whose X edge in the next row starts at check 4)
    * - E7
      - An ancilla flagged in every row listed 31 edges for 16 distinct time
        edges, so two such ancillas passed the 32-edge limit
@@ -301,8 +301,9 @@ that covers it. Runs are named as in the testbench's table
      - Every record write merges the word as read with the records written
        to it since (at most the two writes before it), as the engine above
        does for its node writes (R13)
-     - A revised-engine testbench case with a lone defect whose neighbours
-       share a word, and an erased edge inside one word (not written yet)
+     - ``directed`` (patch 7: a lone defect at check 16 appends checks 12
+       and 13, then 20 and 21, each pair into one word). An erased edge
+       inside one word is not a directed case
    * - E10
      - A pipeline that judges in the step of a record write, or starts the
        next erased edge's reads early, reached a lower ``W`` than the rules,
