@@ -160,3 +160,50 @@ Weaknesses
 - DRC ran on 77 of the die's 384 windows, and the SRAMs are black boxes to
   DRC and LVS.
 - D6 stays open: 27 of the 48 workload windows end with the overrun mark.
+
+Revised engine cases
+--------------------
+
+With the revised engine in the model, the directed and erasure cases no
+longer generated. The directed case asked for consecutive writes to one node
+word, which only the first engine made, and the erasure case stayed at 21
+edges once a time edge flagged at both ends is listed once. The directed case
+now needs two appends into one node word within three steps (a lone defect at
+check 16 of patch 7), and a visit that joins a cluster and then judges an
+edge into it (patch 11, weights set around check 21). The erasure case flags
+five ancillas for six rounds (35 edges), and its later window (31 edges)
+flags ancilla 4 alone in the row before data qubit 10, so that the next
+listed edge reads the node that the time edge appended. The step_limit case
+must hold a window past the defect list limit in which the model appends an
+unlisted defect as a free node.
+
+``signoff run ... --only lock,design,bench -j 4`` passed all 12 runs in
+35.4 s of simulation (sum of the runs' wall times), against the limit of 40 s::
+
+    PASS  bench        16 of 16 items passed, 32 s
+
+Each new check was made to fail once on a bad input, in a copy of the
+project outside the repository:
+
+=======================================================  ====================================================
+Bad input                                                Result
+=======================================================  ====================================================
+Patch 7 errors on data qubits 37 and 39                  ``no window of patch 7 writes two records of one
+                                                         node word on nearby steps``
+Patch 11 weights left at 2                               ``no visit in patch 11 judges an edge into the
+                                                         cluster that it has just joined``
+Data qubit 9 not toggled with 10 (check 4 flips)         ``no erased edge of patch 0 at round 24 reads the
+                                                         node that ancilla 4's edge appended``
+Three ancillas in the first erasure window               ``the window of patch 0 at round 8 is not over the
+                                                         edge limit``
+Model lists every defect                                 ``no window appends a defect past the list limit``
+Same model, step_limit case generated without the check  ``BENCH FAIL: window 1 beat 1``
+Z flips of patch 7 at round 18 and patch 0 at round 24   ``BENCH FAIL: window 16 beat 2`` in directed and in
+changed in the expected files                            erasure
+=======================================================  ====================================================
+
+A model whose judgements after a join saw the clusters from before it did not
+finish generating the directed case, because the second join made a cycle in
+the tree and the re-rooting walk never ended. The patch 11 window was
+therefore shown to fail only with a wrong expected value. An erased edge
+inside one node word (the second case of row E9) has no directed window.
