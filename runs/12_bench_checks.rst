@@ -200,6 +200,7 @@ Model lists every defect                                 ``no window appends a d
 Same model, step_limit case generated without the check  ``BENCH FAIL: window 1 beat 1``
 Z flips of patch 7 at round 18 and patch 0 at round 24   ``BENCH FAIL: window 16 beat 2`` in directed and in
 changed in the expected files                            erasure
+Z flips of patch 11 at round 31 changed                  ``BENCH FAIL: window 35 beat 2`` in directed
 =======================================================  ====================================================
 
 A model whose judgements after a join saw the clusters from before it did not
