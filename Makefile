@@ -161,7 +161,8 @@ routed-image: doc/images/routed.png
 check-floorplan: $(BUILD_DIR)/3_place.def
 	python3 flow/check_floorplan.py --def $(BUILD_DIR)/3_place.def --floorplan $(BUILD_DIR)/2_floorplan.def
 
-# The check must fail on a turned history bank and on a die that is 3:2 only within 2%
+# The check must fail on a turned history bank, on a die that is 3:2 only within 2% and on a placement that grew
+# more than 8 points over its start
 check-floorplan-bad:
 	@mkdir -p $(LOG_DIR)
 	@echo "== check-floorplan-bad: tests/cases/floorplan_turned_macro must fail"
@@ -172,6 +173,11 @@ check-floorplan-bad:
 	@if python3 flow/check_floorplan.py --def tests/cases/floorplan_off_aspect/placed.def > $(LOG_DIR)/check_floorplan_aspect.log 2>&1; then \
 	  echo "the check passed a die of aspect 1.474"; exit 1; fi
 	@grep "FAIL: die aspect" $(LOG_DIR)/check_floorplan_aspect.log
+	@echo "== check-floorplan-bad: tests/cases/floorplan_grown must fail"
+	@if python3 flow/check_floorplan.py --def tests/cases/floorplan_grown/placed.def \
+	  --floorplan tests/cases/floorplan_grown/floorplan.def > $(LOG_DIR)/check_floorplan_grown.log 2>&1; then \
+	  echo "the check passed a placement 15.8 points over its start"; exit 1; fi
+	@grep "FAIL: placed utilization" $(LOG_DIR)/check_floorplan_grown.log
 
 # Early sign-off of the constraints and taps
 early: $(BUILD_DIR)/3_place.def

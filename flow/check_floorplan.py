@@ -214,6 +214,7 @@ def main():
         return master["class"].startswith("BLOCK")
 
     wanted = float(settings["core_utilization"])
+    start_utilization = wanted
     if arguments.floorplan:
         start = read_def(arguments.floorplan)
         start_area = cell_area(start, masters, is_logic) + cell_area(start, masters, is_block)
@@ -225,10 +226,11 @@ def main():
         else:
             faults.check("starting utilization", abs(start_utilization - wanted) <= 0.005,
                          f"{100 * start_utilization:.2f}% against {100 * wanted:.0f}% (cells after the scan swap and SRAMs)")
+    # Bound the growth in placement from the start, which is the netlist's own sizing once the outline is held
     placed_area = cell_area(design, masters, is_logic) + cell_area(design, masters, is_block)
     placed_utilization = placed_area / core_width / core_height
-    faults.check("placed utilization", wanted - 0.005 <= placed_utilization <= wanted + 0.08,
-                 f"{100 * placed_utilization:.2f}%, at most 8 points over the start")
+    faults.check("placed utilization", start_utilization - 0.005 <= placed_utilization <= start_utilization + 0.08,
+                 f"{100 * placed_utilization:.2f}% against a start of {100 * start_utilization:.2f}%, at most 8 points over it")
 
     # Check that every instance is placed
     unplaced = [name for name, component in components.items() if component["status"] not in ("PLACED", "FIXED")]
