@@ -30,8 +30,8 @@ class ThirdEngine(RevisedEngine):
         self.iteration_event = False
         self.smallest_deficit = None
         self.growth_steps = 0
-        self.counts = dict.fromkeys(
-            ("iterations", "jumps", "visits", "empty", "overlapped", "cancelled", "reads", "skipped"), 0)
+        names = ("iterations", "quiet", "deep", "jumps", "visits", "empty", "overlapped", "cancelled", "reads", "skipped")
+        self.counts = dict.fromkeys(names, 0)
 
     def count(self, name, value=1):
         self.counts[name] += value
@@ -228,8 +228,12 @@ class ThirdEngine(RevisedEngine):
                 self.drain()
 
             size = 1
-            if self.skip_iterations and not self.iteration_event:
-                size = self.smallest_deficit
+            if not self.iteration_event:
+                self.count("quiet")
+                if self.smallest_deficit > 1:
+                    self.count("deep")
+                if self.skip_iterations:
+                    size = self.smallest_deficit
 
     def run(self, defects, edges):
         self.start(defects, edges)
