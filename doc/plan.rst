@@ -588,6 +588,88 @@ That puts the utilization at sizing at about 62% of the fixed outline,
 against 56% for the frozen netlist. The outline stays as it is, and the
 figure after synthesis replaces this estimate.
 
+Third matching engine
+~~~~~~~~~~~~~~~~~~~~~
+
+The third engine (``model/third_engine.py``) decodes exactly as the revised
+engine and spends fewer steps on it. Two changes remove steps that decide
+nothing. An occupancy map tells the engine, before any read, which far ends
+are free, so that edges which cannot grow are passed over. The next visit's
+first reads are issued behind the current visit's last judgements, and they
+are dropped when those judgements change what the choice saw. Every rule of
+the revised engine that is not named here stays as it is.
+
+Occupancy map. The engine keeps 1,280 bits, one a node, arranged as 16 rows
+of 80. A bit is set when its node's record becomes nonzero, so the map always
+equals ``record != 0``. The map is cleared when the engine takes a bank. To
+fill it at the start, the loader begins a new list word at every row, so that
+a list word holds up to eight defects of one row and loads that row of the
+map as it arrives. The start therefore costs ``sum over rows of ceil(D_r / 8)
++ ceil(E / 8) + 2`` steps, with ``D_r`` the listed defects of row ``r``, or
+none when both lists are empty. Every later append sets its bit in the step
+that writes its record.
+
+Weight floor. Each patch has a 4-bit floor, the smallest weight written to it
+since the core reset (2 after reset). A write can lower the floor but never
+raise it, so the floor never exceeds a weight in use.
+
+Visits. When a member ``v`` is chosen, each unsettled edge whose far end is
+``B``, or a node whose map bit is 0, is passed over if ``r(v)`` is below the
+floor, because it cannot grow. The other unsettled edges are read in
+increasing code order, one a step, and each is judged two steps after its
+read, as before. A visit that has nothing left to read costs one step.
+
+Choice. The next member is chosen in the step after the previous visit's last
+read (or after its one step, if it read nothing), from the table as the
+judgement of the step before left it, and its first read is issued in the
+same step. Up to two judgements are then still in flight. The choice stands
+when none of them appends, joins or joins ``B``, and none settles an edge of
+the chosen member. Otherwise the reads issued for it are dropped, the
+judgements in flight finish with their writes and walks, and the choice is
+made again in the next step, which is the revised engine's timing. The
+pipeline also drains for two steps after the last visit of an iteration and
+when growth ends. A visit therefore costs one step for each read, its appends
+and walks, and two more steps unless the next choice stands.
+
+Step limit. The guard ``W + PEEL_RESERVE + 3 > STEP_LIMIT`` is checked at
+each iteration and at each choice, a choice made again included. From a
+check that passes, ``W`` grows by at most one visit before the next check or
+the end of growth: six reads, its two steps of drain and the walks of up to
+six joins (67 steps), 75 steps in all, as for the revised engine. Growth
+ends by ``STEP_LIMIT - PEEL_RESERVE + 72`` and the window by 611 steps at
+the reset values, with the same conditions on the registers.
+
+Result. ``model/profile_third.py`` decodes the 10,000 windows of the step
+profile at the workload's rates, and the record is
+``runs/15_third_design.rst``. The third engine overruns 11.50% of them
+against 17.18% for the revised engine (0.18% against 0.51% without
+leakage), and its ``W`` with every limit lifted averages 289 steps against
+384. Every window gave the revised engine's corrections, and none overran
+on the third engine alone. In the workload run's 48 windows it
+overruns 6 times, all at a list or the table: two windows list more than 64
+defects and four need more than 128 members. Those six overrun on any engine
+with these limits, so ``window_overruns`` cannot reach 0 by speed alone.
+Radius steps driven by events, which add the smallest deficit of an
+iteration without an event, were modelled as well. Iterations without an
+event came 0.1 a window, and nearly always with a deficit of one, so the
+figures did not change and the per-entry radius adder they need is left
+out.
+
+Cost. The map adds 1,280 registers, a set gate on each bit, the row load and
+the look-up of the chosen member's six far ends (about 900 um2 with scan).
+The overlap adds about 160 registers for the next visit and the compare that
+cancels it (about 85 um2), and the floors 48 registers. In all about
+1,000 um2, which takes the utilization at sizing from 65.5% to about 68% of
+the fixed outline. The overlapped visits alone cost 85 um2 and overrun
+14.05% of the windows.
+
+Decision. The third engine is not taken into the RTL as a whole. Its
+overlapped visits are the cheapest gain and remove the workload run's only
+overrun at the step limit, so they can be added to the revised RTL. The
+occupancy map waits, because the outline is already above its utilization
+bound and the workload run's remaining overruns need a larger member table
+and defect list, not a faster engine.
+
 Correction beats
 ----------------
 
