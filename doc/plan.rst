@@ -663,12 +663,13 @@ cancels it (about 85 um2), and the floors 48 registers. In all about
 the fixed outline. The overlapped visits alone cost 85 um2 and overrun
 14.05% of the windows.
 
-Decision. The third engine is not taken into the RTL as a whole. Its
-overlapped visits are the cheapest gain and remove the workload run's only
-overrun at the step limit, so they can be added to the revised RTL. The
-occupancy map waits, because the outline is already above its utilization
-bound and the workload run's remaining overruns need a larger member table
-and defect list, not a faster engine.
+Decision. The block's RTL keeps the revised engine. The overlapped visits
+are the cheapest gain and would remove the workload run's only overrun at the
+step limit, but they change ``W`` and every generated case, and as a change
+of the architecture they need a review of their own first, so they are not in
+the RTL. The occupancy map is not taken either, because the outline already
+starts at about 65.5% and the workload run's remaining overruns need a larger
+member table and defect list, not a faster engine.
 
 Correction beats
 ----------------
