@@ -458,7 +458,11 @@ module match_loader (
         if (defect_count == 7'd64) begin
           overrun <= 1'b1;
         end else begin
-          slot_records[8 * defect_position +: 8] <= {1'b0, defect_count} + 8'd1;
+          for (int i = 0; i < 8; i++) begin
+            if (defect_position == 3'(i)) begin
+              slot_records[8 * i +: 8] <= {1'b0, defect_count} + 8'd1;
+            end
+          end
           defect_count <= defect_count + 7'd1;
           defect_flush <= defect_count[2:0] == 3'd7;
         end

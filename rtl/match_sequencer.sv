@@ -510,7 +510,6 @@ module match_sequencer (
   end
 
   // Judge the item at the head
-  logic        head_node_item;
   logic        free;
   logic        same_cluster;
   logic        reach_v;
@@ -525,7 +524,6 @@ module match_sequencer (
   logic        visit_over;
   logic [3:0]  judge_weight;
 
-  assign head_node_item = head.kind == ITEM_ERASE_FAR || head.kind == ITEM_CHECK;
   assign judge_weight = head.kind == ITEM_CHECK ? head_weight : 4'd0;
   assign free = record == 8'd0;
   assign same_cluster = far_cluster == v_cluster;
@@ -637,13 +635,15 @@ module match_sequencer (
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       merged_word[8 * i +: 8] = head_data[14 * i +: 8];
-    end
-    for (int k = 1; k >= 0; k--) begin
-      if (recent_valid[k] && recent_address[k] == head.address) begin
-        merged_word[8 * recent_slot[k] +: 8] = recent_value[k];
+      for (int k = 1; k >= 0; k--) begin
+        if (recent_valid[k] && recent_address[k] == head.address && recent_slot[k] == 3'(i)) begin
+          merged_word[8 * i +: 8] = recent_value[k];
+        end
+      end
+      if (head.far_check[2:0] == 3'(i)) begin
+        merged_word[8 * i +: 8] = appended_value;
       end
     end
-    merged_word[8 * head.far_check[2:0] +: 8] = appended_value;
   end
 
   logic write_clk;
