@@ -7,7 +7,7 @@ the requirements found five more cases (D1 to D5). The revised matching
 engine (specification, "Revised matching engine") was reviewed the same way
 before its RTL, with the requirements and the specification alone, and its
 findings are rows E1 to E8. The rows that name a revised-engine testbench
-case are not covered yet, because that RTL does not exist yet. Each row gives the failing
+case are not covered yet, because the testbench has no such case yet. Each row gives the failing
 case, its severity, what was changed, and the testbench run or layout run
 that covers it. Runs are named as in the testbench's table
 (``tests/README.rst``).
@@ -236,7 +236,10 @@ that covers it. Runs are named as in the testbench's table
        later, and each entry keeps an active bit, so one look-up serves.
        A visit costs two steps of read latency besides its judgements, and
        the model counts them
-     - The revised engine's timing at SS after layout (not run yet)
+     - The revised engine's timing at SS after placement
+       (``runs/14_revised_engine.rst``): the judgement meets the period,
+       and the worst paths are the candidate choice and the weight bank's
+       address, 100 to 140 ps short at 65.5% utilization
    * - E3
      - A judgement issued right after a join saw the cluster numbers from
        before the relabel, joined the same cluster again and made a cycle
@@ -255,7 +258,9 @@ that covers it. Runs are named as in the testbench's table
        10,000 cells, about 62% at sizing). The outline stays fixed, as the
        plan's changes after the first pass require, and the utilization
        after synthesis replaces the estimate
-     - Synthesis and layout of the revised RTL (not run yet)
+     - Synthesis and placement of the revised RTL
+       (``runs/14_revised_engine.rst``): 65.5% at sizing, over the
+       estimate
    * - E5
      - The 65th defect of a window past the list limit got the record 65,
        which names member 64, so a judgement hung an unrelated member from

@@ -424,10 +424,10 @@ the radius writes and edge reads of odd clusters' members, most of whose
 edges were decided before, and 17% in joins. The revised engine below moves
 the cluster state into the member table's registers, visits only members
 that have an edge left to decide, and takes the steps that touch only the
-table two at a time. It decodes the same windows from the same history, and
-it replaces the engine above once its RTL agrees with the model
-(``model/revised_engine.py``). Until then the RTL and the testbench use the
-engine above.
+table two at a time. It decodes the same windows from the same history. The
+block's RTL and its model (``model/revised_engine.py``) use this engine, and
+the engine above stays as the reference that the revised one is measured
+against.
 
 Loading. The loader works as above with two changes. A node record holds
 ``member + 1`` in bits ``[7:0]``, or 0 for a node outside every cluster,
@@ -441,25 +441,39 @@ finds them when it takes the bank.
 
 Member table (registers, 128 entries, index order is join order):
 
-===========  ======  ========================================================
-Field        Bits    Meaning
-===========  ======  ========================================================
-node         11      the member's node
-parent       8       tree parent: a member index, ``NONE`` or ``BOUND``
-code         3       edge code from the member to its tree parent
-defect       1       the member is a listed defect
-cluster      7       the cluster's number: the lowest member index in it
-radius       4       0 to 15, saturating
-settled      6       one bit per edge code: the edge is decided, or the node
-                     has no edge of that code
-active       1       the member's cluster is odd and not joined to ``B``
-odd, bound   2       at entry ``k``, the state of cluster ``k``
-===========  ======  ========================================================
+============  ======  =======================================================
+Field         Bits    Meaning
+============  ======  =======================================================
+node          11      the member's node
+parent        9       tree parent: a member index and whether it is a
+                      member, ``NONE`` or ``BOUND``
+code          3       edge code from the member to its tree parent
+grandparent   9       the parent's parent and the parent's kind, as above
+cluster       7       the cluster's number: the lowest member index in it
+active        1       the member's cluster is odd and not joined to ``B``
+bound         1       the member's cluster is joined to ``B``
+radius        4       0 to 15, saturating
+settled       6       one bit per edge code: the edge is decided, or the node
+                      has no edge of that code
+============  ======  =======================================================
+
+The defects are the first entries, so a member is a listed defect when its
+index is below the defect count. Every member keeps its cluster's state, so
+that a judgement reads the far end's cluster in the same look-up as its
+radius. A cluster's parity is its members' active flag while it is not
+joined to ``B``, and it no longer matters once it is. The grandparent lets a
+walk read the next pair of members from one entry. When a walk turns a
+member, the grandparent fields of that member's children are rewritten in
+the same cycle.
 
 Every new entry starts with radius 0 and with the settled bits of the codes
-that its node lacks. A join or a boundary join rewrites the cluster and
-active fields of every member of both clusters in one cycle. Every step
+that its node lacks. A join or a boundary join rewrites the cluster, active
+and bound fields of every member of both clusters in one cycle. Every step
 below costs one cycle, and ``W`` counts them from the engine taking the bank.
+The engine takes four cycles besides its steps: the cycle that takes the
+bank, the cycle in which growth ends, the cycle in which peeling ends and the
+cycle that loads the first beat. A window's service is therefore ``W + 4``
+cycles while ``corr_ready`` is high.
 
 Node reads. The node bank's read data is registered at the macro pins and
 judged in the following cycle, so a read issued in one step is judged two
@@ -546,13 +560,13 @@ walks of up to six joins, whose trees hold at most 127 members in all
 ends by ``W = 608``, peeling is then skipped, and the output ends by 611,
 within 660 cycles when ``corr_ready`` is high.
 
-Cost. Each table entry grows from 23 to 43 bits, 2,560 more registers, and
-the one-cycle relabel, the radius increment of every entry, the choice of
-the next member to visit and the table look-up after each node read add an
-estimated 6,000 to 10,000 cells, less the find logic and its link compare.
-That puts the utilization at sizing at about 62% of the fixed outline,
-against 56% for the frozen netlist. The outline stays as it is, and the
-figure after synthesis replaces this estimate.
+Cost. Each table entry holds 51 bits, and the engine reads every edge's
+weight from the weight bank beside its node read rather than from a copy of
+the patch's weights. Synthesis gives 86,969 cells and 21,977 um2 with the
+SRAMs, against 64,289 cells and 18,788 um2 for the frozen netlist. That is
+65.5% of the fixed outline at sizing, against 56%, and more than the project's
+placement check allows (8 points over the planned utilization). The outline
+stays as it is.
 
 Correction beats
 ----------------

@@ -39,6 +39,9 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
 17   M9 at a 25 um pitch         final       29.9    0.0        13.5     25 / 0    0      not kept
 18   port nets and bypass cells  final       28.3    0.0        10.6     59 / 0    0      21769 (61%)
      kept out of repair
+19   revised engine              placement   -105.6  -10652.7   12.1     not kept  --     not kept
+20   relabel found at the        placement   -137.3  -10336.3   13.9     not kept  --     24476 (68%)
+     judgement
 ===  ==========================  ==========  ======  =========  =======  ========  =====  ===============
 
 The records:
@@ -61,6 +64,8 @@ The records:
   start state and the core reset crossing.
 - ``10_third_signoff.rst``: runs 15 to 18 on the frozen RTL, the static IR
   drop at the bump sites, and the third whole sign-off run, on run 18.
+- ``14_revised_engine.rst``: runs 19 and 20, the revised engine's agreement
+  with the model, its synthesis and placement, and the utilization it needs.
 - ``signoff.csv``: the main figures of the third whole sign-off run, written
   by ``signoff run --record``; the sign-off's record check compares later
   runs with it.
