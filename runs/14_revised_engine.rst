@@ -4,7 +4,7 @@ Revised matching engine in RTL
 The first engine's find unit was replaced by the revised engine of the
 specification ("Revised matching engine"). The model's block now decodes its
 windows with the revised engine, and the cases were regenerated from it.
-Runs 19 and 20 placed the new netlist.
+Runs 19 to 21 placed the new netlist.
 
 Agreement with the model
 ------------------------
@@ -98,5 +98,10 @@ misses the period, and the worst paths are the choice of the next member
 after a join, the weight bank's address in the cycle that starts a visit, and
 paths of other units that the fuller core lengthens. Clock trees, routing,
 the node-address check and the whole sign-off were not run on the revised
-engine, and the placement, equivalence and early sign-off were not rerun
-after the part-select change.
+engine.
+
+``make -k ci-flow`` on the final RTL placed at 65.6% and ended with
+-111.6 ps WNS, -22.9 ns TNS and 19.1 ps hold, with 67.95% placed
+utilization, so ``check-floorplan`` failed again. The equivalence check
+proved the placed netlist equal to the RTL, and the early sign-off passed
+its five groups (lock, placement, constrained, exceptions, sdc).

@@ -42,6 +42,8 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
 19   revised engine              placement   -105.6  -10652.7   12.1     not kept  --     not kept
 20   relabel found at the        placement   -137.3  -10336.3   13.9     not kept  --     24476 (68%)
      judgement
+21   records by constant         placement   -111.6  -22912.6   19.1     not kept  --     24446 (68%)
+     part-selects
 ===  ==========================  ==========  ======  =========  =======  ========  =====  ===============
 
 The records:
@@ -64,7 +66,7 @@ The records:
   start state and the core reset crossing.
 - ``10_third_signoff.rst``: runs 15 to 18 on the frozen RTL, the static IR
   drop at the bump sites, and the third whole sign-off run, on run 18.
-- ``14_revised_engine.rst``: runs 19 and 20, the revised engine's agreement
+- ``14_revised_engine.rst``: runs 19 to 21, the revised engine's agreement
   with the model, its synthesis and placement, and the utilization it needs.
 - ``signoff.csv``: the main figures of the third whole sign-off run, written
   by ``signoff run --record``; the sign-off's record check compares later
