@@ -44,6 +44,11 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
      equal to the RTL)
 20   restitch kept off the       final       34.5    0.0        12.7     57 / 0    0      21125 (59%)
      logic's inverters
+21   revised engine              placement   -105.6  -10652.7   12.1     not kept  --     not kept
+22   relabel found at the        placement   -137.3  -10336.3   13.9     not kept  --     24476 (68%)
+     judgement
+23   records by constant         placement   -111.6  -22912.6   19.1     not kept  --     24446 (68%)
+     part-selects
 ===  ==========================  ==========  ======  =========  =======  ========  =====  ===============
 
 The records:
@@ -75,6 +80,8 @@ The records:
   with the mutant check before and after.
 - ``13_step_profile.rst``: the matching engine's step profile over 10,000
   workload windows, for the first and the revised engine, and two variants.
+- ``14_revised_engine.rst``: runs 21 to 23, the revised engine's agreement
+  with the model, its synthesis and placement, and the utilization it needs.
 - ``signoff.csv``: the main figures of the whole sign-off run on run 20, written
   by ``signoff run --record``; the sign-off's record check compares later
   runs with it.
