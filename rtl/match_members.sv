@@ -44,6 +44,7 @@ module match_members (
   input  logic         relabel_find,
   input  logic [6:0]   relabel_first,
   input  logic [6:0]   relabel_second,
+  input  logic         relabel_second_used,
   input  logic         relabel_find_active,
   input  logic         relabel,
   input  logic         relabel_active,
@@ -60,6 +61,8 @@ module match_members (
   input  logic         write_y,
   input  logic [6:0]   write_y_index,
   input  logic [2:0]   write_y_code,
+  input  logic [127:0] write_x_select,
+  input  logic [127:0] write_y_select,
 
   // State of the judged member and of the far end, each selected by a one-hot vector
   input  logic [127:0] v_select,
@@ -97,20 +100,22 @@ module match_members (
   input  logic         visit_restart,
   input  logic         visit_start,
   input  logic [6:0]   visit_index,
-  input  logic         use_present,
   output logic         any_active,
 
-  // Next two members to visit, registered
+  // Next two members to visit, registered; the first falls back to the first of a new iteration when no member
+  // is left in this one
   output logic         first_found,
+  output logic         first_from_present,
   output logic [6:0]   first_index,
-  output logic [7:0]   first_record,
   output logic [3:0]   first_row,
   output logic [6:0]   first_check,
+  output logic [27:0]  first_table_check,
   output logic [5:0]   first_settled,
   output logic         second_found,
   output logic [6:0]   second_index,
   output logic [3:0]   second_row,
   output logic [6:0]   second_check,
+  output logic [27:0]  second_table_check,
   output logic [5:0]   second_settled,
 
   // Next defect with a tree edge to peel, registered with its parent
@@ -159,12 +164,6 @@ module match_members (
 
   assign full = count[7];
 
-  always_comb begin
-    for (int i = 0; i < 128; i++) begin
-      present[i] = 8'(i) < count;
-    end
-  end
-
   // Find the codes that each node lacks: codes 2 and 3 at a check of two qubits, code 4 in row 0
   logic [7:0] block_four;
   logic       append_four;
@@ -199,44 +198,39 @@ module match_members (
     return {1'b0, row == 4'd0, !four, !four, 2'b00};
   endfunction
 
-  // Find the members of the two clusters at the judgement and register them, so that the relabel and the
-  // candidates below, which see its active flags in the same cycle, start from registers
-  // No append meets a join, so the active flags held beside the found members stay current until the relabel.
+  // Find the members of the two clusters at the judgement and register them, so that the relabel starts from
+  // registers
+  logic [127:0] relabel_match;
   logic [127:0] relabel_members;
   logic [127:0] relabel_hit;
-  logic [127:0] relabelled_active;
-  logic [127:0] active_soon;
   logic [6:0]   relabel_keep;
 
-  // Give the candidates their own copy of the relabel cycle, away from the entries' fanout
-  logic relabel_early;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      relabel_early <= 1'b0;
-    end else begin
-      relabel_early <= relabel_find;
+  always_comb begin
+    for (int i = 0; i < 128; i++) begin
+      relabel_match[i] = present[i] && (entries[i].cluster == relabel_first
+                                        || (relabel_second_used && entries[i].cluster == relabel_second));
+      relabel_hit[i] = relabel && relabel_members[i];
     end
   end
 
   always_ff @(posedge clk) begin
     if (relabel_find) begin
-      relabel_keep <= (relabel_first < relabel_second) ? relabel_first : relabel_second;
-      for (int i = 0; i < 128; i++) begin
-        relabel_members[i] <= present[i]
-                              && (entries[i].cluster == relabel_first || entries[i].cluster == relabel_second);
-        relabelled_active[i] <= (present[i]
-                                 && (entries[i].cluster == relabel_first || entries[i].cluster == relabel_second))
-                                ? relabel_find_active : active[i];
-      end
+      relabel_keep <= (relabel_second_used && relabel_second < relabel_first) ? relabel_second : relabel_first;
+      relabel_members <= relabel_match;
     end
   end
 
-  always_comb begin
+  // Keep every member's active flag as it stands after the relabel in flight, for the candidates
+  // A relabel found in one cycle is made in the next, and the candidates chosen then must already see it. No
+  // append meets a join, so the other members' flags are those that the entries will take. A member's flag
+  // is right from its fill on, and no member is a candidate before it, so the flags take no reset.
+  logic [127:0] active_next;
+  logic [127:0] active_soon;
+
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 128; i++) begin
-      relabel_hit[i] = relabel && relabel_members[i];
+      active_soon[i] <= (relabel_find && relabel_match[i]) ? relabel_find_active : active_next[i];
     end
-    active_soon = relabel_early ? relabelled_active : active;
   end
 
   // Drive the write buses: one per slot of eight for the block writes and appends, one for the walk's x and
@@ -290,6 +284,19 @@ module match_members (
     u_mask = 6'(1) << settle_u_code;
   end
 
+  // Keep the members present as a register beside the count
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      present <= '0;
+    end else if (block_write) begin
+      for (int i = 0; i < 128; i++) begin
+        present[i] <= 4'(i / 8) < block_index || (4'(i / 8) == block_index && block_slots[i % 8]);
+      end
+    end else if (append) begin
+      present <= present | count_select;
+    end
+  end
+
   // Write the entries, with a gated bank for each group of fields that is written together
   for (genvar i = 0; i < 128; i++) begin : gen_entry
     logic   block_hit;
@@ -313,6 +320,8 @@ module match_members (
     logic [8:0]  cluster;
     logic [3:0]  radius;
     logic [5:0]  settled;
+    logic        closed;
+    logic [5:0]  settled_next;
     entry_t stored;
 
     assign stored = {node, tree, grand, cluster, radius, settled};
@@ -320,8 +329,8 @@ module match_members (
     assign block_hit = block_group[i / 8] && block_slots[i % 8];
     assign fill_hit = block_hit || (append && count_select[i]);
     assign grow_hit = grow && present[i] && stored.active && stored.radius != 4'd15;
-    assign x_hit = write_x && a_select[i];
-    assign y_hit = write_y && b_select[i];
+    assign x_hit = write_x && write_x_select[i];
+    assign y_hit = write_y && write_y_select[i];
     assign x_child = write_x && stored.parent == write_x_index;
     assign y_child = write_y && stored.parent == write_y_index;
     assign v_hit = settle_v && v_select[i];
@@ -406,17 +415,18 @@ module match_members (
       .gated_clk   (settled_clk)
     );
 
+    // Keep the all-settled flag beside the bits, so that the candidates start from a register
+    assign settled_next = fill_hit ? slot_settled[i % 8] : settled | (v_hit ? v_mask : 6'd0) | (u_hit ? u_mask : 6'd0);
+
     always_ff @(posedge settled_clk) begin
-      if (fill_hit) begin
-        settled <= slot_settled[i % 8];
-      end else begin
-        settled <= settled | (v_hit ? v_mask : 6'd0) | (u_hit ? u_mask : 6'd0);
-      end
+      settled <= settled_next;
+      closed <= &settled_next;
     end
 
     assign entries[i] = stored;
     assign active[i] = stored.active;
-    assign all_settled[i] = &stored.settled;
+    assign active_next[i] = relabel_hit[i] ? relabel_active : fill_hit ? slot_cluster[i % 8][1] : stored.active;
+    assign all_settled[i] = closed;
     assign root[i] = stored.kind == PARENT_NONE;
   end
 
@@ -529,67 +539,103 @@ module match_members (
     return {second_bits, first_bits};
   endfunction
 
-  // Choose the next two members to visit, or the first of a new iteration in a radius step
-  logic [127:0] eligible;
-  logic [255:0] marks_visit;
-  logic [255:0] marks_present;
-  logic [127:0] first_onehot;
-  logic [127:0] second_onehot;
+  // Choose the next two members to visit by a tree of priority selects, so that the data follow the selects level
+  // by level instead of a prefix and then a 128-way AND-OR
+  typedef struct packed {
+    logic [6:0]  index;
+    logic [10:0] node;
+    logic [5:0]  settled;
+  } candidate_t;
+
+  typedef struct packed {
+    logic       any;
+    logic       multi;
+    candidate_t first;
+    candidate_t second;
+  } choice_t;
+
+  function automatic choice_t choose_two(logic [127:0] bits, candidate_t [127:0] data);
+    logic [127:0]       any_level;
+    logic [127:0]       multi_level;
+    candidate_t [127:0] first_level;
+    candidate_t [127:0] second_level;
+    logic               left_any;
+    logic               left_multi;
+    logic               right_any;
+    logic               right_multi;
+    candidate_t         left_first;
+    candidate_t         left_second;
+    candidate_t         right_first;
+    candidate_t         right_second;
+    choice_t            result;
+    any_level = bits;
+    multi_level = '0;
+    first_level = data;
+    second_level = '0;
+    for (int level = 0; level < 7; level++) begin
+      for (int j = 0; j < (64 >> level); j++) begin
+        left_any = any_level[2 * j];
+        left_multi = multi_level[2 * j];
+        left_first = first_level[2 * j];
+        left_second = second_level[2 * j];
+        right_any = any_level[2 * j + 1];
+        right_multi = multi_level[2 * j + 1];
+        right_first = first_level[2 * j + 1];
+        right_second = second_level[2 * j + 1];
+        any_level[j] = left_any | right_any;
+        multi_level[j] = left_multi | right_multi | (left_any & right_any);
+        first_level[j] = left_any ? left_first : right_first;
+        second_level[j] = left_multi ? left_second : left_any ? right_first : right_second;
+      end
+    end
+    result.any = any_level[0];
+    result.multi = multi_level[0];
+    result.first = first_level[0];
+    result.second = second_level[0];
+    return result;
+  endfunction
+
+  // Take the members of this iteration first, else the first member of a new one for a radius step
+  // The sequencer uses a fallback only after a radius step. When it makes one, no member is left in this
+  // iteration, so the first of a new iteration is then exactly what the step would choose.
+  logic [127:0]       eligible;
+  candidate_t [127:0] leaves;
+  choice_t            visit_choice;
+  choice_t            present_choice;
+  candidate_t         first_next;
 
   always_comb begin
     for (int i = 0; i < 128; i++) begin
       eligible[i] = active_soon[i] && !all_settled[i];
+      leaves[i].index = 7'(i);
+      leaves[i].node = {entries[i].row, entries[i].check};
+      leaves[i].settled = entries[i].settled;
     end
-    marks_visit = first_two(eligible & visit_mask);
-    marks_present = first_two(eligible & present);
-    first_onehot = use_present ? marks_present[127:0] : marks_visit[127:0];
-    second_onehot = use_present ? '0 : marks_visit[255:128];
-  end
-
-  logic [6:0]  first_index_next;
-  logic [10:0] first_node_next;
-  logic [5:0]  first_settled_next;
-  logic [6:0]  second_index_next;
-  logic [10:0] second_node_next;
-  logic [5:0]  second_settled_next;
-
-  always_comb begin
-    first_index_next = 7'd0;
-    first_node_next = 11'd0;
-    first_settled_next = 6'd0;
-    second_index_next = 7'd0;
-    second_node_next = 11'd0;
-    second_settled_next = 6'd0;
-    for (int i = 0; i < 128; i++) begin
-      if (first_onehot[i]) begin
-        first_index_next = first_index_next | 7'(i);
-        first_node_next = first_node_next | {entries[i].row, entries[i].check};
-        first_settled_next = first_settled_next | entries[i].settled;
-      end
-      if (second_onehot[i]) begin
-        second_index_next = second_index_next | 7'(i);
-        second_node_next = second_node_next | {entries[i].row, entries[i].check};
-        second_settled_next = second_settled_next | entries[i].settled;
-      end
-    end
+    visit_choice = choose_two(eligible & visit_mask, leaves);
+    present_choice = choose_two(eligible & present, leaves);
+    first_next = visit_choice.any ? visit_choice.first : present_choice.first;
   end
 
   // Clear the candidates with the table, since those of the window before would otherwise stand for a cycle
+  // Each candidate's check is registered once more for each of the sequencer's four edge tables, which would
+  // otherwise load one register with all four.
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       first_found <= 1'b0;
       second_found <= 1'b0;
     end else begin
-      first_found <= |first_onehot;
-      second_found <= |second_onehot;
+      first_found <= visit_choice.any || present_choice.any;
+      second_found <= visit_choice.multi;
     end
-    first_index <= first_index_next;
-    first_record <= {1'b0, first_index_next} + 8'd1;
-    {first_row, first_check} <= first_node_next;
-    first_settled <= first_settled_next;
-    second_index <= second_index_next;
-    {second_row, second_check} <= second_node_next;
-    second_settled <= second_settled_next;
+    first_from_present <= !visit_choice.any;
+    first_index <= first_next.index;
+    {first_row, first_check} <= first_next.node;
+    first_table_check <= {4{first_next.node[6:0]}};
+    first_settled <= first_next.settled;
+    second_index <= visit_choice.second.index;
+    {second_row, second_check} <= visit_choice.second.node;
+    second_table_check <= {4{visit_choice.second.node[6:0]}};
+    second_settled <= visit_choice.second.settled;
   end
 
   // Find the next defect whose tree has an edge to peel, among those whose walk has not started

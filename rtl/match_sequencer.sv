@@ -73,6 +73,18 @@ module match_sequencer (
     ITEM_CHECK
   } item_kind_t;
 
+  // Read as issued: the near node and the code, described once registered
+  typedef struct packed {
+    item_kind_t  kind;
+    logic [3:0]  block;
+    logic [3:0]  row;
+    logic [6:0]  check;
+    logic [2:0]  code;
+    logic [7:0]  address;
+    logic        last;
+  } request_t;
+
+  // Read with its far end, as judged
   typedef struct packed {
     item_kind_t  kind;
     logic [3:0]  block;
@@ -132,21 +144,43 @@ module match_sequencer (
   // Check the step limit against thresholds registered once a window, so that no sum sits on the decision
   logic [12:0] grow_threshold;
   logic [12:0] peel_threshold;
+  logic [12:0] grow_threshold_next;
+  logic [12:0] peel_threshold_next;
   logic        grow_over;
   logic        peel_over;
+  logic        step_taken;
+
+  assign grow_threshold_next = {3'd0, step_limit} - {3'd0, peel_reserve} - 13'd3;
+  assign peel_threshold_next = {3'd0, step_limit} - 13'd3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       grow_threshold <= 13'd0;
       peel_threshold <= 13'd0;
     end else if (take) begin
-      grow_threshold <= {3'd0, step_limit} - {3'd0, peel_reserve} - 13'd3;
-      peel_threshold <= {3'd0, step_limit} - 13'd3;
+      grow_threshold <= grow_threshold_next;
+      peel_threshold <= peel_threshold_next;
     end
   end
 
-  assign grow_over = grow_threshold[12] || {1'b0, steps} > grow_threshold;
-  assign peel_over = peel_threshold[12] || {1'b0, steps} > peel_threshold;
+  // Register the limit checks for the next count, so that the decision starts from flags
+  // The count rises by at most one a cycle, so steps + 1 > threshold is steps >= threshold. A take clears the
+  // count, and zero passes only a negative threshold.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grow_over <= 1'b0;
+      peel_over <= 1'b0;
+    end else if (take) begin
+      grow_over <= grow_threshold_next[12];
+      peel_over <= peel_threshold_next[12];
+    end else if (step_taken) begin
+      grow_over <= grow_threshold[12] || {1'b0, steps} >= grow_threshold;
+      peel_over <= peel_threshold[12] || {1'b0, steps} >= peel_threshold;
+    end else begin
+      grow_over <= grow_threshold[12] || {1'b0, steps} > grow_threshold;
+      peel_over <= peel_threshold[12] || {1'b0, steps} > peel_threshold;
+    end
+  end
 
   // Member table
   logic         block_write;
@@ -212,18 +246,19 @@ module match_sequencer (
   logic         visit_restart;
   logic         visit_start;
   logic [6:0]   visit_index;
-  logic         use_present;
   logic         any_active;
   logic         first_found;
+  logic         first_from_present;
   logic [6:0]   first_index;
-  logic [7:0]   first_record;
   logic [3:0]   first_row_node;
   logic [6:0]   first_check;
+  logic [27:0]  first_table_check;
   logic [5:0]   first_settled;
   logic         second_found;
   logic [6:0]   second_index;
   logic [3:0]   second_row_node;
   logic [6:0]   second_check;
+  logic [27:0]  second_table_check;
   logic [5:0]   second_settled;
   logic [63:0]  peel_taken;
   logic         next_found_peel;
@@ -270,7 +305,8 @@ module match_sequencer (
     .grow             (grow),
     .relabel_find     (join_now || bound_join_now),
     .relabel_first    (v_cluster),
-    .relabel_second   (bound_join_now ? v_cluster : far_cluster),
+    .relabel_second   (far_cluster),
+    .relabel_second_used (!bound_join_now),
     .relabel_find_active (!bound_join_now && new_active),
     .relabel          (relabel),
     .relabel_active   (join_active),
@@ -285,6 +321,8 @@ module match_sequencer (
     .write_y          (write_y),
     .write_y_index    (walk_y),
     .write_y_code     (write_y_code),
+    .write_x_select   (walk_x_select),
+    .write_y_select   (walk_y_select),
     .v_select         (v_select),
     .v_cluster        (v_cluster),
     .v_radius         (v_radius),
@@ -316,18 +354,19 @@ module match_sequencer (
     .visit_restart    (visit_restart),
     .visit_start      (visit_start),
     .visit_index      (visit_index),
-    .use_present      (use_present),
     .any_active       (any_active),
     .first_found      (first_found),
+    .first_from_present (first_from_present),
     .first_index      (first_index),
-    .first_record     (first_record),
     .first_row        (first_row_node),
     .first_check      (first_check),
+    .first_table_check (first_table_check),
     .first_settled    (first_settled),
     .second_found     (second_found),
     .second_index     (second_index),
     .second_row       (second_row_node),
     .second_check     (second_check),
+    .second_table_check (second_table_check),
     .second_settled   (second_settled),
     .defects          (defects),
     .peel_taken       (peel_taken),
@@ -344,20 +383,16 @@ module match_sequencer (
   logic [3:0]   erase_row;
   logic [6:0]   erase_check;
   logic [2:0]   erase_code;
-  logic [3:0]   describe_row;
-  logic [6:0]   describe_check;
-  logic [2:0]   describe_code;
   logic         described_bound;
   logic [3:0]   described_row;
   logic [6:0]   described_check;
   logic [2:0]   described_code;
   logic [7:0]   described_weight_index;
+  request_t     pending_request;
   item_t        pending;
   logic [3:0]   pending_weight;
 
-  // Read each growth edge's weight word beside its node read, and take its weight as the word arrives
-  assign weight_read = issue && issued.kind == ITEM_CHECK;
-  assign weight_address = {patch, issued.weight_index[7:4]};
+  // Take each growth edge's weight as its word arrives
   assign pending_weight = weight_read_data[4 * pending.weight_index[3:0] +: 4];
 
   match_edges u_edges (
@@ -371,9 +406,9 @@ module match_sequencer (
     .erase_row         (erase_row),
     .erase_check       (erase_check),
     .erase_code        (erase_code),
-    .node_row          (describe_row),
-    .node_check        (describe_check),
-    .code              (describe_code),
+    .node_row          (pending_request.row),
+    .node_check        (pending_request.check),
+    .code              (pending_request.code),
     .far_bound         (described_bound),
     .far_row           (described_row),
     .far_check         (described_check),
@@ -405,7 +440,7 @@ module match_sequencer (
   logic         judge;
   logic         flush;
   logic         issue;
-  item_t        issued;
+  request_t     issued;
   logic         issue_read;
   logic         pending_valid;
   logic         head_valid;
@@ -506,7 +541,26 @@ module match_sequencer (
   );
 
   always_ff @(posedge pending_clk) begin
-    pending <= issued;
+    pending_request <= issued;
+  end
+
+  // Describe the registered read: the far end of its edge, or for an erased edge's first read its own node
+  always_comb begin
+    pending.kind = pending_request.kind;
+    pending.block = pending_request.block;
+    pending.code = pending_request.code;
+    pending.far_bound = described_bound;
+    pending.far_row = described_row;
+    pending.far_check = described_check;
+    pending.far_code = described_code;
+    pending.address = pending_request.address;
+    pending.weight_index = described_weight_index;
+    pending.last = pending_request.last;
+    if (pending_request.kind == ITEM_ERASE_NODE) begin
+      pending.far_bound = 1'b0;
+      pending.far_row = pending_request.row;
+      pending.far_check = pending_request.check;
+    end
   end
 
   // Judge the item at the head
@@ -686,6 +740,13 @@ module match_sequencer (
   end
 
   // Hold the judged member; the erased edge's node becomes it once judged
+  // Both candidates are decoded ahead of the choice, so that the compare with the last judgement picks one.
+  logic [127:0] first_select;
+  logic [127:0] second_select;
+
+  assign first_select = one_hot(first_index);
+  assign second_select = one_hot(second_index);
+
   logic [3:0] v_row;
   logic [6:0] v_check;
   logic [5:0] visit_codes;
@@ -696,7 +757,7 @@ module match_sequencer (
       v_select <= 128'd1;
     end else if (visit_start) begin
       v_index <= visit_index;
-      v_select <= one_hot(visit_index);
+      v_select <= first_gone ? second_select : first_select;
     end else if (judge && head.kind == ITEM_ERASE_NODE) begin
       v_index <= free ? member_count[6:0] : 7'(record - 8'd1);
       v_select <= free ? one_hot(member_count[6:0]) : record_select;
@@ -730,8 +791,13 @@ module match_sequencer (
   logic         walk_more;
   logic [2:0]   x_back;
   logic [2:0]   y_back;
+  logic         walk_turned;
+  logic [6:0]   walk_turn_check;
+  logic [2:0]   walk_turn_code;
 
   // Reverse a member's tree edge: time codes swap, space codes come from the check table
+  // The edge that y carries to the next step is reversed in that step, from its check and code kept in
+  // registers, so that no table look-up follows the walk's read of the table.
   logic [1:0] x_other_code;
   logic [1:0] y_other_code;
 
@@ -747,8 +813,8 @@ module match_sequencer (
   );
 
   match_edge_table u_y_table (
-    .check       (b_check),
-    .code        (b_code[1:0]),
+    .check       (walk_turn_check),
+    .code        (walk_turn_code[1:0]),
     .exists      (),
     .qubit       (),
     .other_valid (),
@@ -758,7 +824,7 @@ module match_sequencer (
   /* verilator lint_on PINCONNECTEMPTY */
 
   assign x_back = (a_code == 3'd4) ? 3'd5 : (a_code == 3'd5) ? 3'd4 : {1'b0, x_other_code};
-  assign y_back = (b_code == 3'd4) ? 3'd5 : (b_code == 3'd5) ? 3'd4 : {1'b0, y_other_code};
+  assign y_back = (walk_turn_code == 3'd4) ? 3'd5 : (walk_turn_code == 3'd5) ? 3'd4 : {1'b0, y_other_code};
 
   assign walk_more = a_kind == PARENT_MEMBER && b_kind == PARENT_MEMBER;
   assign relabel = walk_first;
@@ -767,7 +833,7 @@ module match_sequencer (
     write_x = walking;
     write_x_kind = walk_carry_kind;
     write_x_parent = walk_carry_parent;
-    write_x_code = walk_carry_code;
+    write_x_code = walk_turned ? y_back : walk_carry_code;
     write_x_grandparent = walk_carry_grandparent;
     write_x_parent_kind = walk_carry_parent_kind;
     write_y = walking && a_kind == PARENT_MEMBER;
@@ -801,20 +867,28 @@ module match_sequencer (
       walk_carry_kind <= bound_join_now ? PARENT_BOUND : PARENT_MEMBER;
       walk_carry_parent <= walk_from_v ? 7'(record - 8'd1) : v_index;
       walk_carry_code <= walk_from_v ? head.code : head.far_code;
+      walk_turned <= 1'b0;
       walk_carry_grandparent <= walk_from_v ? far_parent : v_parent;
       walk_carry_parent_kind <= walk_from_v ? far_kind : v_kind;
       join_active <= bound_join_now ? 1'b0 : new_active;
       join_bound <= bound_join_now || v_bound || far_bound;
-    end else if (walking || peel_step) begin
-      walk_x <= b_parent;
-      walk_x_select <= one_hot(b_parent);
-      walk_y <= b_grandparent;
-      walk_y_select <= one_hot(b_grandparent);
-      walk_carry_kind <= PARENT_MEMBER;
-      walk_carry_parent <= walk_y;
-      walk_carry_code <= y_back;
-      walk_carry_grandparent <= walk_x;
-      walk_carry_parent_kind <= PARENT_MEMBER;
+    end else begin
+      if (walking || peel_step) begin
+        walk_x <= b_parent;
+        walk_x_select <= one_hot(b_parent);
+        walk_y <= b_grandparent;
+        walk_y_select <= one_hot(b_grandparent);
+      end
+      // Leave the carried edge alone in the peel, which never writes it, to keep the peel's look-up off its input
+      if (walking) begin
+        walk_carry_kind <= PARENT_MEMBER;
+        walk_carry_parent <= walk_y;
+        walk_turned <= 1'b1;
+        walk_turn_check <= b_check;
+        walk_turn_code <= b_code;
+        walk_carry_grandparent <= walk_x;
+        walk_carry_parent_kind <= PARENT_MEMBER;
+      end
     end
   end
 
@@ -834,7 +908,7 @@ module match_sequencer (
 
   // Tell the correction that the next member's candidates need for the judgement made this cycle
   logic       correct_valid;
-  logic [7:0] correct_record;
+  logic [7:0] correct_index;
   logic [5:0] correct_mask;
 
   always_ff @(posedge clk) begin
@@ -846,13 +920,16 @@ module match_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    correct_record <= record;
+    correct_index <= record - 8'd1;
     correct_mask <= 6'(1) << head.far_code;
   end
 
   // Choose the next member to visit: the first candidate, unless the last judgement settled its last edge
+  // A first candidate from a new iteration stands only in the decision right after a radius step.
+  logic       after_radius;
+  logic       first_valid;
   logic       first_hit;
-  logic [5:0] first_settled_now;
+  logic [5:0] first_settled_hit;
   logic       first_gone;
   logic       next_found;
   logic [6:0] next_index;
@@ -860,14 +937,101 @@ module match_sequencer (
   logic [6:0] next_check;
   logic [5:0] next_pending;
 
-  assign first_hit = correct_valid && correct_record == first_record;
-  assign first_settled_now = first_settled | (first_hit ? correct_mask : 6'd0);
-  assign first_gone = &first_settled_now;
-  assign next_found = first_gone ? second_found : first_found;
+  assign first_valid = first_found && (!first_from_present || after_radius);
+  assign first_hit = correct_valid && correct_index == {1'b0, first_index};
+  assign first_settled_hit = first_settled | correct_mask;
+  assign first_gone = first_hit && &first_settled_hit;
+  assign next_found = first_gone ? second_found : first_valid;
   assign next_index = first_gone ? second_index : first_index;
   assign next_row = first_gone ? second_row_node : first_row_node;
   assign next_check = first_gone ? second_check : first_check;
-  assign next_pending = first_gone ? ~second_settled : ~first_settled_now;
+  assign next_pending = first_gone ? ~second_settled : first_hit ? ~first_settled_hit : ~first_settled;
+
+  // Describe every edge of both candidates ahead of the choice: its node word, weight word and boundary end
+  typedef struct packed {
+    logic       bound;
+    logic [7:0] address;
+    logic [3:0] weight_word;
+  } edge_read_t;
+
+  edge_read_t [5:0] first_reads;
+  edge_read_t [5:0] second_reads;
+  edge_read_t [5:0] visit_reads;
+
+  function automatic logic [3:0] time_weight_word(logic [6:0] check);
+    logic [7:0] index;
+    index = 8'd162 + {1'b0, check};
+    return index[7:4];
+  endfunction
+
+  for (genvar c = 0; c < 4; c++) begin : gen_candidate_edge
+    logic       first_other_valid;
+    logic [6:0] first_other_check;
+    logic [6:0] first_qubit;
+    logic       second_other_valid;
+    logic [6:0] second_other_check;
+    logic [6:0] second_qubit;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    match_edge_table u_first_table (
+      .check       (first_table_check[7 * c +: 7]),
+      .code        (2'(c)),
+      .exists      (),
+      .qubit       (first_qubit),
+      .other_valid (first_other_valid),
+      .other_check (first_other_check),
+      .other_code  ()
+    );
+
+    match_edge_table u_second_table (
+      .check       (second_table_check[7 * c +: 7]),
+      .code        (2'(c)),
+      .exists      (),
+      .qubit       (second_qubit),
+      .other_valid (second_other_valid),
+      .other_check (second_other_check),
+      .other_code  ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    assign first_reads[c] = {!first_other_valid, word_of(first_row_node, first_other_check), first_qubit[6:3]};
+    assign second_reads[c] = {!second_other_valid, word_of(second_row_node, second_other_check), second_qubit[6:3]};
+  end
+
+  assign first_reads[4] = {1'b0, word_of(first_row_node - 4'd1, first_check), time_weight_word(first_check)};
+  assign first_reads[5] = {first_row_node == 4'd15, word_of(first_row_node + 4'd1, first_check),
+                           time_weight_word(first_check)};
+  assign second_reads[4] = {1'b0, word_of(second_row_node - 4'd1, second_check), time_weight_word(second_check)};
+  assign second_reads[5] = {second_row_node == 4'd15, word_of(second_row_node + 4'd1, second_check),
+                            time_weight_word(second_check)};
+
+  function automatic logic [5:0] lowest_bit(logic [5:0] bits);
+    return bits & (~bits + 6'd1);
+  endfunction
+
+  function automatic edge_read_t pick_read(edge_read_t [5:0] reads, logic [5:0] select);
+    edge_read_t result;
+    result = '0;
+    for (int c = 0; c < 6; c++) begin
+      if (select[c]) begin
+        result = result | reads[c];
+      end
+    end
+    return result;
+  endfunction
+
+  // Pick the read that starts a visit, with the compare against the last judgement as the last select
+  edge_read_t first_read;
+  edge_read_t first_hit_read;
+  edge_read_t second_read;
+  edge_read_t start_read;
+  edge_read_t continue_read;
+
+  assign first_read = pick_read(first_reads, lowest_bit(~first_settled));
+  assign first_hit_read = pick_read(first_reads, lowest_bit(~first_settled_hit));
+  assign second_read = pick_read(second_reads, lowest_bit(~second_settled));
+  assign start_read = !first_hit ? first_read : (&first_settled_hit) ? second_read : first_hit_read;
+  assign continue_read = pick_read(visit_reads, lowest_bit(visit_codes));
 
   // Decide the cycle
   logic       grow_decide;
@@ -922,17 +1086,49 @@ module match_sequencer (
   end
 
   assign grow = radius_step;
-  assign use_present = radius_step;
   assign visit_clear = take;
   assign visit_restart = radius_step;
   assign visit_start = start_visit;
   assign visit_index = next_index;
 
+  // Keep the next list word's address, kind and block as registers
+  logic [7:0] list_address;
+  logic       list_defects;
+  logic [3:0] list_block;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_address <= DEFECT_LIST_WORD;
+      list_defects <= 1'b0;
+      list_block <= 4'd0;
+    end else if (take) begin
+      list_address <= take_defects != 7'd0 ? DEFECT_LIST_WORD : EDGE_LIST_WORD;
+      list_defects <= take_defects != 7'd0;
+      list_block <= 4'd0;
+    end else if (list_read) begin
+      if (list_defects && {1'b0, list_block} + 5'd1 == defect_words) begin
+        list_address <= EDGE_LIST_WORD;
+        list_defects <= 1'b0;
+        list_block <= 4'd0;
+      end else begin
+        list_address <= list_address + 8'd1;
+        list_block <= list_block + 4'd1;
+      end
+    end
+  end
+
   // Issue the node reads: list words, an erased edge's two ends, or a member's unsettled edges in code order
+  // Every address select comes from registers but the last one, which waits for the candidates' compare with
+  // the last judgement, so it sits next to the banks' pins.
   logic [5:0] issue_codes;
   logic [2:0] issue_code;
   logic [5:0] issue_rest;
   logic       continue_visit;
+  logic       erase_far_issue;
+  logic       list_pending;
+  logic       use_start_read;
+  logic [7:0] other_address;
+  logic [7:0] request_address;
 
   assign continue_visit = phase == PHASE_GROW && visit_codes != 6'd0 && !holding;
   assign issue_codes = start_visit ? next_pending : visit_codes;
@@ -947,50 +1143,49 @@ module match_sequencer (
     issue_rest = issue_codes & ~(6'(1) << issue_code);
   end
 
-  always_comb begin
-    describe_row = start_visit ? next_row : v_row;
-    describe_check = start_visit ? next_check : v_check;
-    describe_code = issue_code;
-    if (phase != PHASE_GROW) begin
-      describe_row = erase_row;
-      describe_check = erase_check;
-      describe_code = erase_code;
-    end
-  end
-
-  logic erase_far_issue;
-
   assign erase_far_issue = phase == PHASE_ERASE && erase_stage == 2'd1;
   assign issue = list_read || start_erase || erase_far_issue || start_visit || continue_visit;
+  assign list_pending = phase == PHASE_START && list_issued != list_reads;
+  assign use_start_read = phase == PHASE_GROW && grow_decide;
+
+  // Take the erased edge's far end from the description of its first read, which is registered by then
+  always_comb begin
+    if (phase == PHASE_GROW) begin
+      other_address = continue_read.address;
+    end else if (list_pending) begin
+      other_address = list_address;
+    end else if (erase_stage == 2'd1) begin
+      other_address = word_of(described_row, described_check);
+    end else begin
+      other_address = word_of(erase_row, erase_check);
+    end
+    request_address = use_start_read ? start_read.address : other_address;
+  end
+
+  assign issue_read = list_read || start_erase || (erase_far_issue && !described_bound)
+                      || (start_visit && !start_read.bound) || (continue_visit && !continue_read.bound);
+
+  // Read each growth edge's weight word beside its node read
+  assign weight_read = start_visit || continue_visit;
+  assign weight_address = {patch, use_start_read ? start_read.weight_word : continue_read.weight_word};
 
   always_comb begin
     issued = '0;
-    issued.code = describe_code;
-    issued.far_bound = described_bound;
-    issued.far_row = described_row;
-    issued.far_check = described_check;
-    issued.far_code = described_code;
-    issued.address = word_of(described_row, described_check);
-    issued.weight_index = described_weight_index;
+    issued.kind = ITEM_CHECK;
+    issued.row = start_visit ? next_row : v_row;
+    issued.check = start_visit ? next_check : v_check;
+    issued.code = issue_code;
+    issued.address = request_address;
     issued.last = issue_rest == 6'd0;
     if (list_read) begin
-      issued.kind = (list_issued < defect_words) ? ITEM_DEFECTS : ITEM_EDGES;
-      issued.block = 4'((list_issued < defect_words) ? list_issued : list_issued - defect_words);
-      issued.far_bound = 1'b0;
-      issued.address = (list_issued < defect_words) ? DEFECT_LIST_WORD + {3'd0, list_issued}
-                                                    : EDGE_LIST_WORD + {3'd0, list_issued - defect_words};
-    end else if (start_erase) begin
-      issued.kind = ITEM_ERASE_NODE;
-      issued.far_bound = 1'b0;
-      issued.far_row = erase_row;
-      issued.far_check = erase_check;
-      issued.address = word_of(erase_row, erase_check);
-    end else if (erase_far_issue) begin
-      issued.kind = ITEM_ERASE_FAR;
-    end else begin
-      issued.kind = ITEM_CHECK;
+      issued.kind = list_defects ? ITEM_DEFECTS : ITEM_EDGES;
+      issued.block = list_block;
+    end else if (start_erase || erase_far_issue) begin
+      issued.kind = start_erase ? ITEM_ERASE_NODE : ITEM_ERASE_FAR;
+      issued.row = erase_row;
+      issued.check = erase_check;
+      issued.code = erase_code;
     end
-    issue_read = issue && !issued.far_bound;
   end
 
   // Drop the reads of a visit that ends early
@@ -1087,6 +1282,15 @@ module match_sequencer (
     if (start_visit) begin
       v_row <= next_row;
       v_check <= next_check;
+      visit_reads <= first_gone ? second_reads : first_reads;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || take) begin
+      after_radius <= 1'b0;
+    end else begin
+      after_radius <= radius_step;
     end
   end
 
@@ -1108,27 +1312,23 @@ module match_sequencer (
   assign peel_taken = peel_start ? next_select : 64'd0;
 
   // Select the walk registers unless a peel walk starts, by a register so that the select is early
-  logic peel_idle;
+  // The select is kept in four copies, one for each half of the two ports, to keep its fan-out low.
+  logic [3:0]   peel_idle;
+  logic [127:0] next_parent_select;
 
   always_ff @(posedge clk) begin
     if (rst || take) begin
-      peel_idle <= 1'b0;
+      peel_idle <= 4'd0;
     end else begin
-      peel_idle <= (phase == PHASE_PEEL || finish_growth) && !(peel_step && peel_continue) && !peel_end;
+      peel_idle <= {4{(phase == PHASE_PEEL || finish_growth) && !(peel_step && peel_continue) && !peel_end}};
     end
   end
 
-  always_comb begin
-    if (peel_idle) begin
-      step_x = {64'd0, next_select};
-      step_kind = next_kind;
-      step_y = one_hot(next_parent);
-    end else begin
-      step_x = walk_x_select;
-      step_kind = peel_kind;
-      step_y = walk_y_select;
-    end
-  end
+  assign next_parent_select = one_hot(next_parent);
+  assign step_kind = peel_idle[0] ? next_kind : peel_kind;
+  assign step_x = {peel_idle[1] ? 64'd0 : walk_x_select[127:64], peel_idle[0] ? next_select : walk_x_select[63:0]};
+  assign step_y = {peel_idle[3] ? next_parent_select[127:64] : walk_y_select[127:64],
+                   peel_idle[2] ? next_parent_select[63:0] : walk_y_select[63:0]};
 
   // The walk ports serve the re-rooting walk in growth and the peel walk after it
   assign a_select = step_x;
@@ -1256,11 +1456,13 @@ module match_sequencer (
 
   assign counted = (phase == PHASE_START || phase == PHASE_ERASE || phase == PHASE_GROW) && !finish_growth;
 
+  assign step_taken = steps != 12'hfff && (counted || peel_step || (beat_valid && beat_ready));
+
   always_ff @(posedge clk) begin
     if (rst || take) begin
       steps <= 12'd0;
-    end else if (steps != 12'hfff) begin
-      steps <= steps + {11'd0, counted || peel_step || (beat_valid && beat_ready)};
+    end else if (step_taken) begin
+      steps <= steps + 12'd1;
     end
   end
 
@@ -1285,13 +1487,7 @@ module match_sequencer (
     end
   end
 
-  always_comb begin
-    if (write_due) begin
-      node_address = write_address;
-    end else begin
-      node_address = issued.address;
-    end
-  end
+  assign node_address = (use_start_read && !write_due) ? start_read.address : write_due ? write_address : other_address;
 
   // Emit the three beats from a register; the first output cycle loads the header
   logic beat_open;
@@ -1346,11 +1542,19 @@ module match_sequencer (
 
   assign idle = phase == PHASE_IDLE;
 
+  // Hold the checks until the first reset, since a random start state can break them before it
+  bit reset_seen = 1'b0;
+
+  initial begin
+    @(posedge clk iff rst === 1'b1);
+    reset_seen = 1'b1;
+  end
+
   // Keep the pipeline within its two registers, and every merged write within the two writes remembered
-  pipeline_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  pipeline_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(pending_valid && spare_valid && head_valid && !judge));
 
-  no_read_at_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  no_read_at_write: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !(write_due && issue_read));
 
 endmodule
