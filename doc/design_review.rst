@@ -239,10 +239,10 @@ that covers it. Runs are named as in the testbench's table
        later, and each entry keeps an active bit, so one look-up serves.
        A visit costs two steps of read latency besides its judgements, and
        the model counts them
-     - The revised engine's timing at SS after placement
-       (``runs/14_revised_engine.rst``): the judgement meets the period,
-       and the worst paths are the candidate choice and the weight bank's
-       address, 100 to 140 ps short at 65.5% utilization
+     - The revised engine's timing at SS after placement and the clock
+       trees (``runs/14_revised_engine.rst``, runs 24 to 27): the engine's
+       paths are within 5 ps of the period at placement, and the clock-tree
+       stage meets setup and hold at both corners
    * - E3
      - A judgement issued right after a join saw the cluster numbers from
        before the relabel, joined the same cluster again and made a cycle

@@ -594,13 +594,13 @@ entries, the node look-up, the neighbour table and the address select) must
 fit one period. The RTL may make the choice earlier, as long as the member
 chosen and ``W`` stay as defined here.
 
-Cost. Each table entry holds 51 bits, and the engine reads every edge's
-weight from the weight bank beside its node read rather than from a copy of
-the patch's weights. Synthesis gives 86,969 cells and 21,977 um2 with the
-SRAMs, against 64,289 cells and 18,788 um2 for the frozen netlist. That is
-65.5% of the fixed outline at sizing, against 56%, and more than the project's
-placement check allows (8 points over the planned utilization). The outline
-stays as it is.
+Cost. Each table entry holds 52 bits, its all-settled flag included, and
+the engine reads every edge's weight from the weight bank beside its node read
+rather than from a copy of the patch's weights. Synthesis gives 89,491 cells
+and 22,254 um2 with the SRAMs, against 64,289 cells and 18,788 um2 for the
+frozen netlist. After the scan swap that is 67.1% of the fixed outline at
+sizing, against 56%, and more than the project's placement check allows
+(8 points over the planned utilization). The outline stays as it is.
 
 Correction beats
 ----------------

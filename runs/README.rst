@@ -49,6 +49,13 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
      judgement
 23   records by constant         placement   -111.6  -22912.6   19.1     not kept  --     24446 (68%)
      part-selects
+24   merged branch               placement   -126.1  -9837.1    28.9     not kept  --     24624 (69%)
+25   reads described ahead,      placement   -107.0  -16039.0   14.1     not kept  --     not kept
+     priority tree
+26   walk reverses from          placement   -106.7  -12421.2   15.4     not kept  --     not kept
+     registers
+27   relabel compare split       placement   -16.5   -464.1     13.7     not kept  --     25704 (72%)
+28   clock trees of run 27       clock tree  10.8    0.0        14.1     --        --     not kept
 ===  ==========================  ==========  ======  =========  =======  ========  =====  ===============
 
 The records:
@@ -80,8 +87,9 @@ The records:
   with the mutant check before and after.
 - ``13_step_profile.rst``: the matching engine's step profile over 10,000
   workload windows, for the first and the revised engine, and two variants.
-- ``14_revised_engine.rst``: runs 21 to 23, the revised engine's agreement
-  with the model, its synthesis and placement, and the utilization it needs.
+- ``14_revised_engine.rst``: runs 21 to 28, the revised engine's agreement
+  with the model, its synthesis and placement, the utilization it needs, and
+  the read and candidate paths that runs 24 to 27 brought within the period.
 - ``signoff.csv``: the main figures of the whole sign-off run on run 20, written
   by ``signoff run --record``; the sign-off's record check compares later
   runs with it.
