@@ -9,14 +9,11 @@ Runs 21 to 27 placed the new netlist, and run 28 built its clock trees.
 Agreement with the model
 ------------------------
 
-Ten of the twelve testbench runs pass on the regenerated cases. The directed
-and erasure cases could not be regenerated, because the case generator
-refuses them: the directed case requires a window of patch 7 whose step
-trace writes one node word on consecutive steps, a first-engine event that
-the revised trace does not contain, and the erasure case requires a window
-over the 32-edge limit, which it no longer reaches once a doubly flagged time
-edge is listed once. Both runs fail on the old cases, as they should. Built
-without those two checks outside the repository, both cases pass.
+When the engine was first built, ten of the twelve testbench runs passed on
+the regenerated cases, and the case generator refused the directed and
+erasure cases, which asked for first-engine events. Both cases were then
+generated again for the revised engine (``12_bench_checks.rst``, "Revised
+engine cases"), and all twelve runs pass.
 
 A display of each window's step count, kept out of the repository, was
 compared with the model's ``W`` and overrun mark for every window of the
