@@ -239,7 +239,10 @@ that covers it. Runs are named as in the testbench's table
        later, and each entry keeps an active bit, so one look-up serves.
        A visit costs two steps of read latency besides its judgements, and
        the model counts them
-     - The revised engine's timing at SS after layout (not run yet)
+     - The revised engine's timing at SS after placement and the clock
+       trees (``runs/14_revised_engine.rst``, runs 24 to 27): the engine's
+       paths are within 5 ps of the period at placement, and the clock-tree
+       stage meets setup and hold at both corners
    * - E3
      - A judgement issued right after a join saw the cluster numbers from
        before the relabel, joined the same cluster again and made a cycle
@@ -258,7 +261,9 @@ that covers it. Runs are named as in the testbench's table
        10,000 cells, about 62% at sizing). The outline stays fixed, as the
        plan's changes after the first pass require, and the utilization
        after synthesis replaces the estimate
-     - Synthesis and layout of the revised RTL (not run yet)
+     - Synthesis and placement of the revised RTL
+       (``runs/14_revised_engine.rst``): 65.5% at sizing, over the
+       estimate
    * - E5
      - The 65th defect of a window past the list limit got the record 65,
        which names member 64, so a judgement hung an unrelated member from
