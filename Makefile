@@ -84,7 +84,7 @@ $(BUILD_DIR)/3_place_gp.def: $(BUILD_DIR)/place_gp.stamp
 	$(call pnr_stage,place_gp,flow/place_gp.tcl,$(BUILD_DIR)/2_floorplan.def,$@)
 
 # Detailed placement and repair
-PLACE_INPUTS = $(BUILD_DIR)/3_place_gp.def flow/place.tcl flow/read_design.tcl flow/checks.tcl flow/timing.tcl \
+PLACE_INPUTS = $(BUILD_DIR)/3_place_gp.def flow/place.tcl flow/trees.tcl flow/read_design.tcl flow/checks.tcl flow/timing.tcl \
   flow/settings/place.tcl $(FLOW_SDC) constraints/func.sdc
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/3_place_gp.def FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(LAYOUT_KIT))

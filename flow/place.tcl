@@ -10,8 +10,12 @@ estimate_parasitics -placement
 buffer_ports
 protect_ports
 
+# Build the trees of the scan enable and the core reset by place
+source flow/trees.tcl
+build_tree [buffered_port_net scan_en] scan_enable $tree_inverter_cell $tree_leaf_cell $tree_leaf_bin $tree_upper_cell $tree_upper_bin
+build_tree [driven_net u_core_reset_sync.u_bypass] core_reset $tree_inverter_cell $tree_leaf_cell $tree_leaf_bin $tree_upper_cell $tree_upper_bin
+
 # Repair slew, capacitance and fan-out
-# This also builds the buffer tree of scan_en, which reaches every scan flop.
 repair_design
 
 # Legalize and repair setup
