@@ -203,7 +203,7 @@ lassign [dict get $macro_boxes [[dict get $posterior [expr {[dict size $posterio
 lassign [dict get $macro_boxes [$node0 getName]] n0_x0
 lassign [dict get $macro_boxes [$weights getName]] w_x0
 set west_span [list [expr {$l0_y1 + $macro_halo}] [expr {$l1_y0 - $macro_halo}]]
-set north_span [list [expr {$north_x1 + $pin_keepout}] [expr {$n0_x0 - $macro_halo}]]
+set north_span [list [expr {$north_x1 + $pin_keepout}] [expr {$n0_x0 - $pin_node_keepout}]]
 set south_west_span [list [expr {$south_x1 + $pin_keepout}] [expr {$hx0 - $macro_halo}]]
 set south_east_span [list [expr {$hx1 + $pin_keepout}] [expr {$w_x0 - $pin_keepout}]]
 set east_span [list [expr {$core_y0 + $pin_corner_keepout}] [expr {$core_y1 - $pin_corner_keepout}]]
@@ -241,7 +241,8 @@ set_io_pin_constraint -pin_names [port_names {scan_out*}] -region [span_region b
 set centre_x [expr {[lindex $south_west_span 1] - 0.48}]
 place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $centre_x 0] -force_to_die_boundary
 place_pin -pin_name rst_core_n -layer $pin_layer_vertical -location [list [expr {$centre_x - 0.96}] 0] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $pin_corner_keepout
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $pin_corner_keepout \
+  -min_distance $pin_pitch_tracks -min_distance_in_tracks
 
 # Insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -31,6 +31,10 @@ set history_channel 25.92
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_corner_keepout 4.32
+# Pins stand four tracks apart, and the register port keeps 21.6 um clear of the first node bank, since its wires
+# to the engine otherwise crowd the strip above that bank.
+set pin_pitch_tracks 4
+set pin_node_keepout 21.6
 
 # Power grid
 # Each strap is width, spacing, pitch and offset in um. The vias from M6 to M7 and from M8 to M9 take wider cut pitches, since the default pitch breaks the kit's via spacing there.
