@@ -17,7 +17,8 @@ proc buffered_port_net {port} {
 }
 
 # Hang groups of pins on new buffers, one for each bin of the given size in um
-# Each buffer stands at the centre of its pins and takes its input from the net that the pins leave.
+# Each buffer stands at the centre of its pins and takes its input from the net that the pins leave. Its net takes
+# another name than the buffer, since a netlist may not give a cell and a wire one name.
 proc buffer_bins {net pins master bin_x bin_y prefix} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -37,7 +38,7 @@ proc buffer_bins {net pins master bin_x bin_y prefix} {
   set index 0
   dict for {key members} $bins {
     set buffer [odb::dbInst_create $block $cell "${prefix}_$index"]
-    set out [odb::dbNet_create $block "${prefix}_$index"]
+    set out [odb::dbNet_create $block "${prefix}_net_$index"]
     set sum_x 0.0
     set sum_y 0.0
     foreach member $members {
@@ -115,7 +116,7 @@ proc strip_repair_tree {net inverter_master label} {
   set inverse "NULL"
   if {[llength $inverse_loads]} {
     set inverter [odb::dbInst_create $block [$db findMaster $inverter_master] ${label}_inverse]
-    set inverse [odb::dbNet_create $block ${label}_inverse]
+    set inverse [odb::dbNet_create $block ${label}_inverse_net]
     set driver [lindex [$net getITerms] 0]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
