@@ -212,6 +212,24 @@ check-chains       pass on the clock-tree layout
 bad cases          every check fails on its own
 =================  ==========================================================
 
+Sign-off with the merged testbench
+----------------------------------
+
+Run 20's layout was signed off again from commit da2df02, whose testbench
+prints ``FIGURE window_overruns`` (the RTL change of that commit only holds
+assertions until the first reset, and synthesis gave the same netlist).
+``make signoff THREADS=8`` ended with SIGNOFF FAIL: 28 checks passed, goals
+was open on ``bench_window_overruns`` (27 against 0, listed in
+``signoff/pending``), and record failed, because ``runs/signoff.csv`` had no
+such figure::
+
+    fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_window_overruns
+
+``signoff run signoff/halley_dec.toml -j 8 --record`` then wrote the file
+again from the same layout and ended with SIGNOFF OPEN (28 passed, goals
+open), so ``make signoff`` now ends OPEN. Every own check passed in that
+``make signoff`` run. The figures are those of the table above.
+
 Weaknesses
 ----------
 

@@ -1,8 +1,9 @@
 name,figure,value
 halley_dec,bench_ancilla_latency_cycles,7
-halley_dec,bench_cycles,44418
+halley_dec,bench_cycles,44554
 halley_dec,bench_round_update_cycles,483
 halley_dec,bench_window_cycles,583
+halley_dec,bench_window_overruns,27
 halley_dec,bench_window_wait_cycles,607
 halley_dec,cell_area_um2,12011.8
 halley_dec,core_area_um2,35610.2
@@ -12,7 +13,7 @@ halley_dec,exceptions,14
 halley_dec,hold_slack_ns,0.012313
 halley_dec,max_delays_ns,1
 halley_dec,period_ns,1
-halley_dec,power_mw,63.0179
+halley_dec,power_mw,63.0095
 halley_dec,setup_slack_ns,0.042525
 halley_dec,synth_cells,64289
 halley_dec,timed_endpoints,68112
