@@ -148,6 +148,49 @@ power-sources: $(BUILD_DIR)/power_sources.toml
 
 final: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/power_sources.toml
 
+# Leakage recovery on the closed layout
+# Each session loads one corner: setup is judged at SS, hold at FF, and the recovered layout is written at SS. Swaps
+# keep the outline and pins of every cell, so the closed layout's wires and parasitics stand.
+ECO_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ECO_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export ECO_CELL_LEFS
+ECO_SETTINGS = flow/read_corner.tcl flow/vt_swap.tcl flow/settings/leakage.tcl flow/settings/route.tcl $(LAYOUT_SETTINGS)
+ECO_KIT = $(TECH_LEF) $(ECO_CELL_LEFS) $(MACRO_LEFS) $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS) $(DONT_USE_CELLS)
+LEAKAGE_INPUTS = $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.spef flow/leakage_setup.tcl flow/leakage_hold.tcl \
+  flow/leakage_final.tcl $(ECO_SETTINGS)
+LEAKAGE_STEPS = $(BUILD_DIR)/leakage_setup.tsv $(BUILD_DIR)/leakage_hold.tsv $(BUILD_DIR)/7_leakage.def
+$(LEAKAGE_STEPS): export STAGE_SPEF = $(BUILD_DIR)/6_final.spef
+$(LEAKAGE_STEPS): export CORNER_SDC = $(FLOW_SDC)
+$(BUILD_DIR)/leakage_setup.tsv $(BUILD_DIR)/7_leakage.def: export CORNER_LIBS = $(CHECK_SLOW_LIBS)
+$(BUILD_DIR)/leakage_hold.tsv: export CORNER_LIBS = $(CHECK_FAST_LIBS)
+$(BUILD_DIR)/leakage_hold.tsv: export SWAP_LIST = $(BUILD_DIR)/leakage_setup.tsv
+$(BUILD_DIR)/7_leakage.def: export SWAP_LIST = $(BUILD_DIR)/leakage_hold.tsv
+
+$(BUILD_DIR)/leakage.stamp: $(BUILD_DIR)/6_final.def FORCE
+	$(call content_stamp,$(LEAKAGE_INPUTS),$(ECO_KIT))
+
+$(BUILD_DIR)/leakage_setup.tsv: $(BUILD_DIR)/leakage.stamp
+	$(call pnr_stage,leakage_setup,flow/leakage_setup.tcl,$(BUILD_DIR)/6_final.def,$@)
+	@grep '^vt:' $(LOG_DIR)/leakage_setup.log
+
+$(BUILD_DIR)/leakage_hold.tsv: $(BUILD_DIR)/leakage_setup.tsv
+	$(call pnr_stage,leakage_hold,flow/leakage_hold.tcl,$(BUILD_DIR)/6_final.def,$@)
+	@grep '^vt:' $(LOG_DIR)/leakage_hold.log
+
+$(BUILD_DIR)/7_leakage.def: $(BUILD_DIR)/leakage_hold.tsv
+	$(call pnr_stage,leakage_final,flow/leakage_final.tcl,$(BUILD_DIR)/6_final.def,$@)
+	@grep '^vt:' $(LOG_DIR)/leakage_final.log
+
+$(BUILD_DIR)/7_leakage.gds: $(BUILD_DIR)/7_leakage.def flow/merge_gds.py
+	@echo "== gds: flow/merge_gds.py $<"
+	@$(LAYOUT_PYTHON) flow/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(ECO_CELL_LEFS) $(MACRO_LEFS) --gds $(ECO_CELL_GDS) --top $(DESIGN_TOP) \
+	  --allow-empty 'fakeram*' --out $@ > $(LOG_DIR)/gds_leakage.log 2>&1 || { tail -20 $(LOG_DIR)/gds_leakage.log; exit 1; }
+	@grep '^merge:' $(LOG_DIR)/gds_leakage.log
+
+.PHONY: leakage
+leakage: $(BUILD_DIR)/7_leakage.gds
+
 # Picture of the routed design
 doc/images/routed.png: $(BUILD_DIR)/6_final.def flow/image_routed.tcl flow/shrink_png.py
 	@mkdir -p $(@D)
