@@ -188,8 +188,45 @@ $(BUILD_DIR)/7_leakage.gds: $(BUILD_DIR)/7_leakage.def flow/merge_gds.py
 	  --allow-empty 'fakeram*' --out $@ > $(LOG_DIR)/gds_leakage.log 2>&1 || { tail -20 $(LOG_DIR)/gds_leakage.log; exit 1; }
 	@grep '^merge:' $(LOG_DIR)/gds_leakage.log
 
-.PHONY: leakage
+.PHONY: leakage views views-update
 leakage: $(BUILD_DIR)/7_leakage.gds
+
+# Hand-off views of the recovered layout
+# Each mode's constraints are written by the timer. Each timing model is written in a session of its own corner, from
+# a copy of the functional constraints without driving cells, and the abstract comes from the SS session.
+VIEW_DIR = $(BUILD_DIR)/views
+VIEW_SETTINGS = flow/read_corner.tcl flow/settings/leakage.tcl flow/settings/route.tcl $(LAYOUT_SETTINGS)
+VIEW_SDCS = $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc $(VIEW_DIR)/$(DESIGN_TOP)_shift.sdc
+VIEW_LIBS = $(VIEW_DIR)/$(DESIGN_TOP)_SS.lib $(VIEW_DIR)/$(DESIGN_TOP)_FF.lib
+COMMITTED_VIEWS = signoff/views
+$(VIEW_SDCS) $(VIEW_LIBS): export CORNER_LIBS = $(CHECK_SLOW_LIBS)
+$(VIEW_SDCS) $(VIEW_LIBS): export STAGE_SPEF =
+$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: export CORNER_SDC = constraints/$*.sdc
+$(VIEW_LIBS): export CORNER_SDC = $(VIEW_DIR)/$(DESIGN_TOP)_func_model.sdc
+$(VIEW_DIR)/$(DESIGN_TOP)_SS.lib: export VIEW_CORNER = SS
+$(VIEW_DIR)/$(DESIGN_TOP)_SS.lib: export VIEW_LEF = $(VIEW_DIR)/$(DESIGN_TOP).lef
+$(VIEW_DIR)/$(DESIGN_TOP)_FF.lib: export VIEW_CORNER = FF
+$(VIEW_DIR)/$(DESIGN_TOP)_FF.lib: export CORNER_LIBS = $(CHECK_FAST_LIBS)
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: $(BUILD_DIR)/7_leakage.def constraints/%.sdc flow/views_sdc.tcl $(VIEW_SETTINGS)
+	@mkdir -p $(@D)
+	$(call pnr_stage,views_$*_sdc,flow/views_sdc.tcl,$<,$@)
+	@grep '^views:' $(LOG_DIR)/views_$*_sdc.log
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/7_leakage.def $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc flow/views.tcl $(VIEW_SETTINGS)
+	$(call pnr_stage,views_$*,flow/views.tcl,$<,$@)
+	@grep '^views:' $(LOG_DIR)/views_$*.log
+
+views: $(BUILD_DIR)/7_leakage.gds $(VIEW_SDCS) $(VIEW_LIBS)
+	@echo "== views: $(VIEW_DIR)"
+	@cp $(BUILD_DIR)/7_leakage.v $(VIEW_DIR)/$(DESIGN_TOP).v
+	@cp $(BUILD_DIR)/7_leakage.gds $(VIEW_DIR)/$(DESIGN_TOP).gds
+	@ls $(VIEW_DIR) | grep -v '_model.sdc$$' | sed 's/^/views: /'
+
+# The sign-off configuration of the recovered layout compares these copies with the views just built
+views-update: views
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_LIBS) $(COMMITTED_VIEWS)/
 
 # Picture of the routed design
 doc/images/routed.png: $(BUILD_DIR)/6_final.def flow/image_routed.tcl flow/shrink_png.py
