@@ -298,7 +298,7 @@ ci:
 	@bash flow/ci_steps.sh
 
 # Project checks beside sign-off
-.PHONY: own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
+.PHONY: leakage-report leakage-report-bad view-arcs view-arcs-bad own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
   node-address node-address-bad check-chains layout-checks signoff
 CHECKS_DIR = $(BUILD_DIR)/checks
 CHECK_THREADS ?= 4
@@ -399,6 +399,49 @@ node-address-bad:
 	  echo "the address check passed a hold buffer on an address path"; exit 1; fi
 	@grep "FAIL: hold1 (BUFx2_ASAP7_75t_R) is a hold cell between the address select" $(CHECKS_DIR)/node_address_bad.log
 
+# Leakage at TT and Vt shares of the recovered layout
+# Both leakage figures come from the kit's TT Liberty and are estimates.
+TT_LIBS = $(call cell_libs,TT,RVT LVT SLVT)
+LEAKAGE_TABLE ?= doc/tables/leakage.rst
+leakage-report: $(BUILD_DIR)/7_leakage.def
+	@mkdir -p $(CHECKS_DIR) $(dir $(LEAKAGE_TABLE))
+	@echo "== leakage-report: $(BUILD_DIR)/6_final.def against $(BUILD_DIR)/7_leakage.def"
+	@python3 signoff/checks/leakage.py --closed $(BUILD_DIR)/6_final.def --recovered $(BUILD_DIR)/7_leakage.def \
+	  --lib $(TT_LIBS) --table $(LEAKAGE_TABLE)
+	@$(MAKE) --no-print-directory targets TARGETS_DEF=$(BUILD_DIR)/7_leakage.def TARGETS_NETLIST=$(BUILD_DIR)/7_leakage.v
+
+# The leakage check must fail on a recovery that lowers the Vt
+leakage-report-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== leakage-report-bad: tests/cases/leakage_raised must fail"
+	@if python3 signoff/checks/leakage.py --closed tests/cases/leakage_raised/closed.def \
+	  --recovered tests/cases/leakage_raised/recovered.def --lib $(TT_LIBS) > $(CHECKS_DIR)/leakage_bad.log 2>&1; then \
+	  echo "the leakage check passed a swap from RVT to LVT"; exit 1; fi
+	@grep "FAIL: recovery raised the leakage at TT" $(CHECKS_DIR)/leakage_bad.log
+
+# Port arcs of the committed timing models against the recovered block at each corner
+# The tolerance is 2 ps or 1% of the arc, whichever is larger.
+VIEW_ARCS_DIR ?= $(COMMITTED_VIEWS)
+port_timing_run = STAGE_INPUT=$(BUILD_DIR)/7_leakage.def CHECK_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_$(1).spef CHECK_CORNER=$(1) \
+  CHECK_LIBS='$(2)' CHECK_LEFS='$(TECH_LEF) $(ECO_CELL_LEFS) $(MACRO_LEFS)' CHECK_SDC=$(VIEW_DIR)/$(DESIGN_TOP)_func_model.sdc \
+  CHECK_OUTPUT=$(CHECKS_DIR)/port_timing_$(1).tsv $(PNR_RUN) signoff/checks/port_timing.tcl > $(CHECKS_DIR)/port_timing_$(1).log 2>&1 \
+  || { tail -5 $(CHECKS_DIR)/port_timing_$(1).log; status=1; }; grep '^port-timing:' $(CHECKS_DIR)/port_timing_$(1).log; \
+  python3 signoff/checks/view_arcs.py --view $(VIEW_ARCS_DIR)/$(DESIGN_TOP)_$(1).lib --block $(CHECKS_DIR)/port_timing_$(1).tsv || status=1;
+
+view-arcs: views
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== view-arcs: $(VIEW_ARCS_DIR) against $(BUILD_DIR)/7_leakage.def"
+	@status=0; $(call port_timing_run,SS,$(CHECK_SLOW_LIBS)) $(call port_timing_run,FF,$(CHECK_FAST_LIBS)) exit $$status
+
+# The arc check must fail on a fast model that carries the slow clock-to-output
+view-arcs-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== view-arcs-bad: tests/cases/view_slow_clock_to_output must fail"
+	@if python3 signoff/checks/view_arcs.py --view tests/cases/view_slow_clock_to_output/halley_dec_FF.lib \
+	  --block tests/cases/view_slow_clock_to_output/port_timing_FF.tsv > $(CHECKS_DIR)/view_arcs_bad.log 2>&1; then \
+	  echo "the arc check passed a fast model with the slow clock-to-output"; exit 1; fi
+	@grep "FAIL: corr_valid clock_to_output to clk_core" $(CHECKS_DIR)/view_arcs_bad.log
+
 # Project checks on the placed design and on the layout
 OWN_CHECKS ?= scan-sim xprop targets
 own-checks: $(BUILD_DIR)/3_place.def
@@ -424,7 +467,7 @@ layout-checks: $(BUILD_DIR)/6_final.def
 
 # Every project check on its bad case
 own-checks-bad:
-	@failed=""; for check in scan-sim-bad xprop-bad targets-bad clock-tree-bad node-address-bad; do \
+	@failed=""; for check in scan-sim-bad xprop-bad targets-bad clock-tree-bad node-address-bad leakage-report-bad view-arcs-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own-checks-bad: FAIL:$$failed"; exit 1; fi; \
 	  echo "own-checks-bad: PASS: every check failed on its bad case"
