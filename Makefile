@@ -299,7 +299,7 @@ ci:
 
 # Project checks beside sign-off
 .PHONY: leakage-report leakage-report-bad view-arcs view-arcs-bad own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
-  node-address node-address-bad check-chains layout-checks signoff
+  node-address node-address-bad check-chains layout-checks recovered-checks signoff
 CHECKS_DIR = $(BUILD_DIR)/checks
 CHECK_THREADS ?= 4
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
@@ -472,26 +472,41 @@ own-checks-bad:
 	  if [ -n "$$failed" ]; then echo "own-checks-bad: FAIL:$$failed"; exit 1; fi; \
 	  echo "own-checks-bad: PASS: every check failed on its bad case"
 
+# Checks of the recovered layout
+# The node-bank address paths and the scan chains are checked again on the recovered layout, whose cells changed.
+RECOVERED_CHECKS ?= leakage-report view-arcs node-address scan-sim
+recovered-checks: views
+	@failed=""; for check in $(RECOVERED_CHECKS); do \
+	  $(MAKE) --no-print-directory -o $(BUILD_DIR)/6_final.def -o $(BUILD_DIR)/7_leakage.def $$check \
+	    NODE_ADDRESS_DEF=$(BUILD_DIR)/7_leakage.def NODE_ADDRESS_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_SS.spef \
+	    SCAN_NETLIST=$(BUILD_DIR)/7_leakage.v || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "recovered-checks: FAIL:$$failed"; exit 1; fi; \
+	  echo "recovered-checks: PASS: $(RECOVERED_CHECKS)"
+
 # Whole sign-off
-# The layout is built to GDS, then the sign-off command and every project check run, and the target fails when any of
-# them fails. The command's verdict counts as passed when it is SIGNOFF PASS, or SIGNOFF OPEN, where every failure is
-# listed in signoff/pending.
+# The closed layout is built to GDS and recovered, the views are written, then the sign-off command runs on the closed
+# and on the recovered layout, and every project check runs. The target fails when any of them fails. The command's
+# verdict counts as passed when it is SIGNOFF PASS, or SIGNOFF OPEN, where every failure is listed in signoff/pending.
 # SIGNOFF_ARGS passes more options, such as --record after a change that moves the recorded figures on purpose.
 SIGNOFF_OUT ?= build/signoff/whole
+LEAKAGE_SIGNOFF_OUT ?= build/signoff/leakage
 SIGNOFF_ARGS ?=
-signoff: final
+signoff_run = signoff run $(1) -j $(SIGNOFF_THREADS) --out $(2) $(SIGNOFF_ARGS) > $(LOG_DIR)/$(3).log 2>&1 || failed="$$failed $(3)"; \
+  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(LOG_DIR)/$(3).log | tail -1); \
+  grep -E '^(FAIL|OPEN|fail|open)' $(LOG_DIR)/$(3).log || true; \
+  echo "$(3): verdict: $${verdict:-none}"; verdicts="$$verdicts; $$verdict"; \
+  case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed="$$failed $(3)-verdict";; esac;
+
+signoff: final views
 	@mkdir -p $(LOG_DIR)
-	@echo "== signoff: signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)"
-	@failed=""; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(LOG_DIR)/signoff.log 2>&1 || failed=" signoff-run"; \
-	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(LOG_DIR)/signoff.log | tail -1); \
-	  grep -E '^(FAIL|OPEN|fail|open)' $(LOG_DIR)/signoff.log || true; \
-	  echo "signoff: verdict: $${verdict:-none}"; \
-	  case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed="$$failed verdict";; esac; \
-	  for check in own-checks layout-checks; do \
+	@echo "== signoff: $(SIGNOFF_CONFIG) and signoff/$(DESIGN_TOP)_leakage.toml, -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)"
+	@failed=""; verdicts=""; \
+	  $(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),signoff) \
+	  $(call signoff_run,signoff/$(DESIGN_TOP)_leakage.toml,$(LEAKAGE_SIGNOFF_OUT),signoff_leakage) \
+	  for check in own-checks layout-checks recovered-checks; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	  echo "signoff: PASS: $$verdict, own-checks and layout-checks"
+	  echo "signoff: PASS$$verdicts, own-checks, layout-checks and recovered-checks"
 
 .PRECIOUS: $(BUILD_DIR)/%.stamp
 FORCE:

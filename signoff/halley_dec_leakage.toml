@@ -1,0 +1,156 @@
+# Halley-DEC sign-off of the recovered layout
+include = ["signoff/halley_dec.limits.toml", "signoff/power_sources.toml"]
+name = "halley_dec-leakage"
+design = "design.json"
+
+[files]
+synth = "build/halley_dec/1_synth.v"
+def = "build/halley_dec/7_leakage.def"
+gds = "build/halley_dec/7_leakage.gds"
+
+# Closed layout
+# Recovery only swaps cells for flavours of the same outline and pins, so nothing moves and no wire changes.
+[frozen]
+start = "build/halley_dec/6_final.def"
+keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "leakage recovery by Vt swap on the closed layout (make leakage)"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM models with a plain write, in place of the kit's
+[[macro]]
+name = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tests/models/fakeram7_256x256.sv"]
+
+# Ports that the specification gives no budget
+# The tester moves scan_in half a period after the edge and samples scan_out half a period before the next one.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_pct = [50, 50]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_pct = [0, 50]
+load_ff = 4.0
+
+# The resets enter reset synchronizers and are bounded by a maximum delay.
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+# Shift mode times every port from the tester as scan_in and scan_out, with the loads of the functional mode.
+[[timing.port]]
+name = "corr_*"
+modes = ["shift"]
+input_pct = [50, 50]
+output_pct = [0, 50]
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [50, 50]
+output_pct = [0, 50]
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan, and the chains are stitched by location after global placement and again in clock-leaf order after the clock trees"
+
+# Power
+[power]
+workload = "test=workload"
+
+# Bump-site feed points, written by flow/power_sources.py (make power-sources)
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/halley_dec/power_sources.toml"
+
+# Hand-off views, written by make views and copied by make views-update
+[[rebuilt]]
+committed = "signoff/views/halley_dec.lef"
+built = "build/halley_dec/views/halley_dec.lef"
+
+[[rebuilt]]
+committed = "signoff/views/halley_dec_SS.lib"
+built = "build/halley_dec/views/halley_dec_SS.lib"
+
+[[rebuilt]]
+committed = "signoff/views/halley_dec_FF.lib"
+built = "build/halley_dec/views/halley_dec_FF.lib"
+
+# Leakage of the recovered layout at TT, recorded with the run
+[[goal]]
+figure = "recovered_leakage_mw"
+value = "leakage_power_mw"
+
+# Inputs read in part by design
+# Each ancilla's syndrome LLR fills the low byte of its 16-bit slot, and only its sign is read as the hard
+# syndrome bit (Specification, "Readout and rounds"): the low seven bits of each of the four slots are not read.
+[[allow]]
+what = "unread_input"
+names = ["ro_data[0]", "ro_data[1]", "ro_data[2]", "ro_data[3]", "ro_data[4]", "ro_data[5]", "ro_data[6]",
+         "ro_data[16]", "ro_data[17]", "ro_data[18]", "ro_data[19]", "ro_data[20]", "ro_data[21]", "ro_data[22]",
+         "ro_data[32]", "ro_data[33]", "ro_data[34]", "ro_data[35]", "ro_data[36]", "ro_data[37]", "ro_data[38]",
+         "ro_data[48]", "ro_data[49]", "ro_data[50]", "ro_data[51]", "ro_data[52]", "ro_data[53]", "ro_data[54]"]
+reason = "only the sign of each ancilla's syndrome LLR is read; its low seven bits are unused by design"
+
+# Crossings
+# The register port's handshake crosses by two-stage synchronizers in each direction; its address, write
+# data and read data are held stable while the handshake crosses and are taken on the synchronized edge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_port.port_reset", "u_config_port.request", "u_config_registers.done", "u_config_registers.port_reset_seen"]
+reason = "four-phase register-port handshake and the port-reset notice, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset_sync.stages"]
+modes = ["func"]
+reason = "register-port reset, asserted and released through its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stages"]
+modes = ["func"]
+reason = "core reset, asserted and released through its three-stage reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_port.request_write_data", "u_config_port.request_write", "u_config_port.request_address"]
+to = ["u_config_registers.access_write_data", "u_config_registers.access_write", "u_config_registers.access_address"]
+reason = "request fields held by the port from cfg_req until the acknowledge, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_registers.read_data"]
+to = ["u_config_port.cfg_rdata"]
+reason = "read data held from the access until the next request, taken on the synchronized done"
