@@ -298,7 +298,7 @@ ci:
 	@bash flow/ci_steps.sh
 
 # Project checks beside sign-off
-.PHONY: leakage-report leakage-report-bad view-arcs view-arcs-bad own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
+.PHONY: integration-tables leakage-report leakage-report-bad view-arcs view-arcs-bad own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
   node-address node-address-bad check-chains layout-checks recovered-checks signoff
 CHECKS_DIR = $(BUILD_DIR)/checks
 CHECK_THREADS ?= 4
@@ -407,7 +407,7 @@ leakage-report: $(BUILD_DIR)/7_leakage.def
 	@mkdir -p $(CHECKS_DIR) $(dir $(LEAKAGE_TABLE))
 	@echo "== leakage-report: $(BUILD_DIR)/6_final.def against $(BUILD_DIR)/7_leakage.def"
 	@python3 signoff/checks/leakage.py --closed $(BUILD_DIR)/6_final.def --recovered $(BUILD_DIR)/7_leakage.def \
-	  --lib $(TT_LIBS) --table $(LEAKAGE_TABLE)
+	  --lib $(TT_LIBS) --table $(LEAKAGE_TABLE) --run $(LAYOUT_RUN)
 	@$(MAKE) --no-print-directory targets TARGETS_DEF=$(BUILD_DIR)/7_leakage.def TARGETS_NETLIST=$(BUILD_DIR)/7_leakage.v
 
 # The leakage check must fail on a recovery that lowers the Vt
@@ -441,6 +441,14 @@ view-arcs-bad:
 	  --block tests/cases/view_slow_clock_to_output/port_timing_FF.tsv > $(CHECKS_DIR)/view_arcs_bad.log 2>&1; then \
 	  echo "the arc check passed a fast model with the slow clock-to-output"; exit 1; fi
 	@grep "FAIL: corr_valid clock_to_output to clk_core" $(CHECKS_DIR)/view_arcs_bad.log
+
+# Tables of the integration notes, from the recovered layout and its views
+# Each table names the layout run, by default the last one in the runs table.
+LAYOUT_RUN ?= $(shell awk '/^[0-9]+  /{run=$$1} END{print run}' runs/README.rst)
+integration-tables: views
+	@echo "== integration-tables: doc/tables, layout run $(LAYOUT_RUN)"
+	@python3 flow/integration_tables.py --def $(BUILD_DIR)/7_leakage.def --power-sources signoff/power_sources.toml \
+	  --latency SS=$(VIEW_DIR)/clock_latency_SS.txt FF=$(VIEW_DIR)/clock_latency_FF.txt --run $(LAYOUT_RUN) --out doc/tables
 
 # Project checks on the placed design and on the layout
 OWN_CHECKS ?= scan-sim xprop targets

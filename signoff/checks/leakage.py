@@ -99,6 +99,7 @@ def main():
     parser.add_argument("--recovered", required=True, help="DEF of the recovered layout")
     parser.add_argument("--lib", nargs="+", required=True, help="TT Liberty of every flavour")
     parser.add_argument("--table", help="reStructuredText table to write")
+    parser.add_argument("--run", default="", help="layout run that the table names")
     arguments = parser.parse_args()
 
     for path in [arguments.closed, arguments.recovered] + arguments.lib:
@@ -128,7 +129,8 @@ def main():
         f"{change:+.1f}% (estimates); {results['recovered'][2]} taps, fillers and decaps carry no Liberty leakage")
     if arguments.table:
         with open(arguments.table, "w") as handle:
-            handle.write(f".. Written by make leakage-report from {arguments.closed} and {arguments.recovered}.\n\n")
+            run = f", layout run {arguments.run}" if arguments.run else ""
+            handle.write(f".. Written by make leakage-report from {arguments.closed} and {arguments.recovered}{run}.\n\n")
             handle.write("======  =============  ==================  =============  ==================\n")
             handle.write("Vt      Cells, closed  Leakage closed, uW  Cells, after   Leakage after, uW\n")
             handle.write("======  =============  ==================  =============  ==================\n")
