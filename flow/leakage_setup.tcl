@@ -79,7 +79,7 @@ while {$limits > $start_limits} {
 write_swaps $::env(STAGE_OUTPUT) $swaps
 set stops {}
 dict for {endpoint names} $refused {
-  lappend stops [list [llength $names] $endpoint [lrange $names 0 2]]
+  lappend stops [list [llength $names] $endpoint [join [lrange $names 0 2] " "]]
 }
 set handle [open $::env(REPORT_DIR)/leakage_refused.txt w]
 puts $handle "# refused swaps, endpoint of the worst path after the trial, some of the cells"
