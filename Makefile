@@ -444,7 +444,7 @@ view-arcs-bad:
 
 # Tables of the integration notes, from the recovered layout and its views
 # Each table names the layout run, by default the last one in the runs table.
-LAYOUT_RUN ?= $(shell awk '/^[0-9]+  /{run=$$1} END{print run}' runs/README.rst)
+LAYOUT_RUN ?= $(shell awk '/^[0-9]+L?  /{run=$$1} END{print run}' runs/README.rst)
 integration-tables: views
 	@echo "== integration-tables: doc/tables, layout run $(LAYOUT_RUN)"
 	@python3 flow/integration_tables.py --def $(BUILD_DIR)/7_leakage.def --power-sources signoff/power_sources.toml \

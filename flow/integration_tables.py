@@ -19,10 +19,10 @@ def fail(message):
 
 
 def latest_run(path):
-    runs = [int(match.group(1)) for match in re.finditer(r"^(\d+)\s{2,}", open(path).read(), re.M)]
+    runs = re.findall(r"^(\d+L?)\s{2,}", open(path).read(), re.M)
     if not runs:
         raise ValueError(f"{path} lists no layout run")
-    return max(runs)
+    return runs[-1]
 
 
 def rst_table(header, rows):
@@ -135,7 +135,7 @@ def main():
     parser.add_argument("--power-sources", required=True)
     parser.add_argument("--latency", nargs="+", required=True, help="CORNER=report of report_clock_latency")
     parser.add_argument("--runs", default="runs/README.rst")
-    parser.add_argument("--run", type=int, help="layout run, by default the last one in --runs")
+    parser.add_argument("--run", help="layout run, by default the last one in --runs")
     parser.add_argument("--out", required=True, help="folder of the tables")
     arguments = parser.parse_args()
 

@@ -1,4 +1,4 @@
-.. Written by make integration-tables from signoff/power_sources.toml, layout run 20.
+.. Written by make integration-tables from signoff/power_sources.toml, layout run 20L.
 
 =======  =========  ===========  ====================================  ====================
 Net      Bump pads  Feed points  Pad columns x (um)                    Pad rows y (um)

@@ -1,4 +1,4 @@
-.. Written by make integration-tables from build/halley_dec/7_leakage.def, layout run 20.
+.. Written by make integration-tables from build/halley_dec/7_leakage.def, layout run 20L.
 
 ====================  ======  =====  =====  ============================
 Port                  Dir     Edge   Layer  Position along the edge (um)
