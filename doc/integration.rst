@@ -78,8 +78,9 @@ Clocks
 are asynchronous to each other. Each has one tree inside the block, and the
 chip must balance its own clock to the latency below, measured from the
 block's clock pin to the register and SRAM clock pins without a driver on the
-pin. The sign-off run of the recovered layout gives the registers' mean
-arrival as ``clock_latency_ns``.
+pin. The sign-off run of the recovered layout also gives the registers' mean
+clock arrival, with the driver of the port budgets on the pin, as
+``clock_latency_ns`` (286.5 ps in run 20L).
 
 .. include:: tables/clock_latency.rst
 

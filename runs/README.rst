@@ -44,6 +44,8 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
      equal to the RTL)
 20   restitch kept off the       final       34.5    0.0        12.7     57 / 0    0      21125 (59%)
      logic's inverters
+20L  run 20 after leakage       recovered   0.0     0.0        12.7     57 / 0    0      21125 (59%)
+     recovery by Vt swap (ECO)
 ===  ==========================  ==========  ======  =========  =======  ========  =====  ===============
 
 The records:
@@ -75,6 +77,10 @@ The records:
   with the mutant check before and after.
 - ``13_step_profile.rst``: the matching engine's step profile over 10,000
   workload windows, for the first and the revised engine, and two variants.
-- ``signoff.csv``: the main figures of the whole sign-off run on run 20, written
-  by ``signoff run --record``; the sign-off's record check compares later
-  runs with it.
+- ``16_leakage_recovery.rst``: run 20L, the Vt swap of run 20's closed layout
+  to RVT where setup at SS and hold at FF allow, the paths that stopped it,
+  the views of the recovered layout and its sign-off runs.
+- ``signoff.csv``: the main figures of the whole sign-off runs on run 20
+  (``halley_dec``) and on run 20L (``halley_dec-leakage``), written by
+  ``signoff run --record``; the sign-off's record check compares later runs
+  with it.

@@ -18,3 +18,23 @@ halley_dec,setup_slack_ns,0.042525
 halley_dec,synth_cells,64289
 halley_dec,timed_endpoints,68112
 halley_dec,wire_length_um,578382
+halley_dec-leakage,bench_ancilla_latency_cycles,7
+halley_dec-leakage,bench_cycles,44554
+halley_dec-leakage,bench_round_update_cycles,483
+halley_dec-leakage,bench_window_cycles,583
+halley_dec-leakage,bench_window_overruns,27
+halley_dec-leakage,bench_window_wait_cycles,607
+halley_dec-leakage,cell_area_um2,12011.8
+halley_dec-leakage,core_area_um2,35610.2
+halley_dec-leakage,die_area_um2,37294.5
+halley_dec-leakage,excepted_endpoints,348
+halley_dec-leakage,exceptions,14
+halley_dec-leakage,hold_slack_ns,0.012313
+halley_dec-leakage,max_delays_ns,1
+halley_dec-leakage,period_ns,1
+halley_dec-leakage,power_mw,62.9781
+halley_dec-leakage,recovered_leakage_mw,1.05163
+halley_dec-leakage,setup_slack_ns,0.002483
+halley_dec-leakage,synth_cells,64289
+halley_dec-leakage,timed_endpoints,68112
+halley_dec-leakage,wire_length_um,578382
