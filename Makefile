@@ -148,6 +148,86 @@ power-sources: $(BUILD_DIR)/power_sources.toml
 
 final: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/power_sources.toml
 
+# Leakage recovery on the closed layout
+# Each session loads one corner: setup is judged at SS, hold at FF, and the recovered layout is written at SS. Swaps
+# keep the outline and pins of every cell, so the closed layout's wires and parasitics stand.
+ECO_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ECO_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export ECO_CELL_LEFS
+ECO_SETTINGS = flow/read_corner.tcl flow/vt_swap.tcl flow/settings/leakage.tcl flow/settings/route.tcl $(LAYOUT_SETTINGS)
+ECO_KIT = $(TECH_LEF) $(ECO_CELL_LEFS) $(MACRO_LEFS) $(CHECK_SLOW_LIBS) $(CHECK_FAST_LIBS) $(DONT_USE_CELLS)
+LEAKAGE_INPUTS = $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.spef flow/leakage_setup.tcl flow/leakage_hold.tcl \
+  flow/leakage_final.tcl $(ECO_SETTINGS)
+LEAKAGE_STEPS = $(BUILD_DIR)/leakage_setup.tsv $(BUILD_DIR)/leakage_hold.tsv $(BUILD_DIR)/7_leakage.def
+$(LEAKAGE_STEPS): export STAGE_SPEF = $(BUILD_DIR)/6_final.spef
+$(LEAKAGE_STEPS): export CORNER_SDC = $(FLOW_SDC)
+$(BUILD_DIR)/leakage_setup.tsv $(BUILD_DIR)/7_leakage.def: export CORNER_LIBS = $(CHECK_SLOW_LIBS)
+$(BUILD_DIR)/leakage_hold.tsv: export CORNER_LIBS = $(CHECK_FAST_LIBS)
+$(BUILD_DIR)/leakage_hold.tsv: export SWAP_LIST = $(BUILD_DIR)/leakage_setup.tsv
+$(BUILD_DIR)/7_leakage.def: export SWAP_LIST = $(BUILD_DIR)/leakage_hold.tsv
+
+$(BUILD_DIR)/leakage.stamp: $(BUILD_DIR)/6_final.def FORCE
+	$(call content_stamp,$(LEAKAGE_INPUTS),$(ECO_KIT))
+
+$(BUILD_DIR)/leakage_setup.tsv: $(BUILD_DIR)/leakage.stamp
+	$(call pnr_stage,leakage_setup,flow/leakage_setup.tcl,$(BUILD_DIR)/6_final.def,$@)
+	@grep '^vt:' $(LOG_DIR)/leakage_setup.log
+
+$(BUILD_DIR)/leakage_hold.tsv: $(BUILD_DIR)/leakage_setup.tsv
+	$(call pnr_stage,leakage_hold,flow/leakage_hold.tcl,$(BUILD_DIR)/6_final.def,$@)
+	@grep '^vt:' $(LOG_DIR)/leakage_hold.log
+
+$(BUILD_DIR)/7_leakage.def: $(BUILD_DIR)/leakage_hold.tsv
+	$(call pnr_stage,leakage_final,flow/leakage_final.tcl,$(BUILD_DIR)/6_final.def,$@)
+	@grep '^vt:' $(LOG_DIR)/leakage_final.log
+
+$(BUILD_DIR)/7_leakage.gds: $(BUILD_DIR)/7_leakage.def flow/merge_gds.py
+	@echo "== gds: flow/merge_gds.py $<"
+	@$(LAYOUT_PYTHON) flow/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(ECO_CELL_LEFS) $(MACRO_LEFS) --gds $(ECO_CELL_GDS) --top $(DESIGN_TOP) \
+	  --allow-empty 'fakeram*' --out $@ > $(LOG_DIR)/gds_leakage.log 2>&1 || { tail -20 $(LOG_DIR)/gds_leakage.log; exit 1; }
+	@grep '^merge:' $(LOG_DIR)/gds_leakage.log
+
+.PHONY: leakage views views-update
+leakage: $(BUILD_DIR)/7_leakage.gds
+
+# Hand-off views of the recovered layout
+# Each mode's constraints are written by the timer. Each timing model is written in a session of its own corner, from
+# a copy of the functional constraints without driving cells, and the abstract comes from the SS session.
+VIEW_DIR = $(BUILD_DIR)/views
+VIEW_SETTINGS = flow/read_corner.tcl flow/settings/leakage.tcl flow/settings/route.tcl $(LAYOUT_SETTINGS)
+VIEW_SDCS = $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc $(VIEW_DIR)/$(DESIGN_TOP)_shift.sdc
+VIEW_LIBS = $(VIEW_DIR)/$(DESIGN_TOP)_SS.lib $(VIEW_DIR)/$(DESIGN_TOP)_FF.lib
+COMMITTED_VIEWS = signoff/views
+$(VIEW_SDCS) $(VIEW_LIBS): export CORNER_LIBS = $(CHECK_SLOW_LIBS)
+$(VIEW_SDCS) $(VIEW_LIBS): export STAGE_SPEF =
+$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: export CORNER_SDC = constraints/$*.sdc
+$(VIEW_LIBS): export CORNER_SDC = $(VIEW_DIR)/$(DESIGN_TOP)_func_model.sdc
+$(VIEW_DIR)/$(DESIGN_TOP)_SS.lib: export VIEW_CORNER = SS
+$(VIEW_DIR)/$(DESIGN_TOP)_SS.lib: export VIEW_LEF = $(VIEW_DIR)/$(DESIGN_TOP).lef
+$(VIEW_DIR)/$(DESIGN_TOP)_FF.lib: export VIEW_CORNER = FF
+$(VIEW_DIR)/$(DESIGN_TOP)_FF.lib: export CORNER_LIBS = $(CHECK_FAST_LIBS)
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: $(BUILD_DIR)/7_leakage.def constraints/%.sdc flow/views_sdc.tcl $(VIEW_SETTINGS)
+	@mkdir -p $(@D)
+	$(call pnr_stage,views_$*_sdc,flow/views_sdc.tcl,$<,$@)
+	@grep '^views:' $(LOG_DIR)/views_$*_sdc.log
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/7_leakage.def $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc flow/views.tcl $(VIEW_SETTINGS)
+	$(call pnr_stage,views_$*,flow/views.tcl,$<,$@)
+	@grep '^views:' $(LOG_DIR)/views_$*.log
+
+views: $(BUILD_DIR)/7_leakage.gds $(VIEW_SDCS) $(VIEW_LIBS)
+	@echo "== views: $(VIEW_DIR)"
+	@cp $(BUILD_DIR)/7_leakage.v $(VIEW_DIR)/$(DESIGN_TOP).v
+	@cp $(BUILD_DIR)/7_leakage.gds $(VIEW_DIR)/$(DESIGN_TOP).gds
+	@ls $(VIEW_DIR) | grep -v '_model.sdc$$' | sed 's/^/views: /'
+
+# The sign-off configuration of the recovered layout compares these copies with the views just built
+views-update: views
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_LIBS) $(COMMITTED_VIEWS)/
+
 # Picture of the routed design
 doc/images/routed.png: $(BUILD_DIR)/6_final.def flow/image_routed.tcl flow/shrink_png.py
 	@mkdir -p $(@D)
@@ -224,8 +304,8 @@ ci:
 	@bash flow/ci_steps.sh
 
 # Project checks beside sign-off
-.PHONY: own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
-  node-address node-address-bad check-chains layout-checks signoff
+.PHONY: integration-tables leakage-report leakage-report-bad view-arcs view-arcs-bad own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
+  node-address node-address-bad check-chains layout-checks recovered-checks signoff
 CHECKS_DIR = $(BUILD_DIR)/checks
 CHECK_THREADS ?= 4
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
@@ -325,6 +405,57 @@ node-address-bad:
 	  echo "the address check passed a hold buffer on an address path"; exit 1; fi
 	@grep "FAIL: hold1 (BUFx2_ASAP7_75t_R) is a hold cell between the address select" $(CHECKS_DIR)/node_address_bad.log
 
+# Leakage at TT and Vt shares of the recovered layout
+# Both leakage figures come from the kit's TT Liberty and are estimates.
+TT_LIBS = $(call cell_libs,TT,RVT LVT SLVT)
+LEAKAGE_TABLE ?= doc/tables/leakage.rst
+leakage-report: $(BUILD_DIR)/7_leakage.def
+	@mkdir -p $(CHECKS_DIR) $(dir $(LEAKAGE_TABLE))
+	@echo "== leakage-report: $(BUILD_DIR)/6_final.def against $(BUILD_DIR)/7_leakage.def"
+	@python3 signoff/checks/leakage.py --closed $(BUILD_DIR)/6_final.def --recovered $(BUILD_DIR)/7_leakage.def \
+	  --lib $(TT_LIBS) --table $(LEAKAGE_TABLE) --run $(LAYOUT_RUN)
+	@$(MAKE) --no-print-directory targets TARGETS_DEF=$(BUILD_DIR)/7_leakage.def TARGETS_NETLIST=$(BUILD_DIR)/7_leakage.v
+
+# The leakage check must fail on a recovery that lowers the Vt
+leakage-report-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== leakage-report-bad: tests/cases/leakage_raised must fail"
+	@if python3 signoff/checks/leakage.py --closed tests/cases/leakage_raised/closed.def \
+	  --recovered tests/cases/leakage_raised/recovered.def --lib $(TT_LIBS) > $(CHECKS_DIR)/leakage_bad.log 2>&1; then \
+	  echo "the leakage check passed a swap from RVT to LVT"; exit 1; fi
+	@grep "FAIL: recovery raised the leakage at TT" $(CHECKS_DIR)/leakage_bad.log
+
+# Port arcs of the committed timing models against the recovered block at each corner
+# The tolerance is 2 ps or 1% of the arc, whichever is larger.
+VIEW_ARCS_DIR ?= $(COMMITTED_VIEWS)
+port_timing_run = STAGE_INPUT=$(BUILD_DIR)/7_leakage.def CHECK_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_$(1).spef CHECK_CORNER=$(1) \
+  CHECK_LIBS='$(2)' CHECK_LEFS='$(TECH_LEF) $(ECO_CELL_LEFS) $(MACRO_LEFS)' CHECK_SDC=$(VIEW_DIR)/$(DESIGN_TOP)_func_model.sdc \
+  CHECK_OUTPUT=$(CHECKS_DIR)/port_timing_$(1).tsv $(PNR_RUN) signoff/checks/port_timing.tcl > $(CHECKS_DIR)/port_timing_$(1).log 2>&1 \
+  || { tail -5 $(CHECKS_DIR)/port_timing_$(1).log; status=1; }; grep '^port-timing:' $(CHECKS_DIR)/port_timing_$(1).log; \
+  python3 signoff/checks/view_arcs.py --view $(VIEW_ARCS_DIR)/$(DESIGN_TOP)_$(1).lib --block $(CHECKS_DIR)/port_timing_$(1).tsv || status=1;
+
+view-arcs: views
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== view-arcs: $(VIEW_ARCS_DIR) against $(BUILD_DIR)/7_leakage.def"
+	@status=0; $(call port_timing_run,SS,$(CHECK_SLOW_LIBS)) $(call port_timing_run,FF,$(CHECK_FAST_LIBS)) exit $$status
+
+# The arc check must fail on a fast model that carries the slow clock-to-output
+view-arcs-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== view-arcs-bad: tests/cases/view_slow_clock_to_output must fail"
+	@if python3 signoff/checks/view_arcs.py --view tests/cases/view_slow_clock_to_output/halley_dec_FF.lib \
+	  --block tests/cases/view_slow_clock_to_output/port_timing_FF.tsv > $(CHECKS_DIR)/view_arcs_bad.log 2>&1; then \
+	  echo "the arc check passed a fast model with the slow clock-to-output"; exit 1; fi
+	@grep "FAIL: corr_valid clock_to_output to clk_core" $(CHECKS_DIR)/view_arcs_bad.log
+
+# Tables of the integration notes, from the recovered layout and its views
+# Each table names the layout run, by default the last one in the runs table.
+LAYOUT_RUN ?= $(shell awk '/^[0-9]+L?  /{run=$$1} END{print run}' runs/README.rst)
+integration-tables: views
+	@echo "== integration-tables: doc/tables, layout run $(LAYOUT_RUN)"
+	@python3 flow/integration_tables.py --def $(BUILD_DIR)/7_leakage.def --power-sources signoff/power_sources.toml \
+	  --latency SS=$(VIEW_DIR)/clock_latency_SS.txt FF=$(VIEW_DIR)/clock_latency_FF.txt --run $(LAYOUT_RUN) --out doc/tables
+
 # Project checks on the placed design and on the layout
 OWN_CHECKS ?= scan-sim xprop targets
 own-checks: $(BUILD_DIR)/3_place.def
@@ -350,31 +481,46 @@ layout-checks: $(BUILD_DIR)/6_final.def
 
 # Every project check on its bad case
 own-checks-bad:
-	@failed=""; for check in scan-sim-bad xprop-bad targets-bad clock-tree-bad node-address-bad; do \
+	@failed=""; for check in scan-sim-bad xprop-bad targets-bad clock-tree-bad node-address-bad leakage-report-bad view-arcs-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own-checks-bad: FAIL:$$failed"; exit 1; fi; \
 	  echo "own-checks-bad: PASS: every check failed on its bad case"
 
+# Checks of the recovered layout
+# The node-bank address paths and the scan chains are checked again on the recovered layout, whose cells changed.
+RECOVERED_CHECKS ?= leakage-report view-arcs node-address scan-sim
+recovered-checks: views
+	@failed=""; for check in $(RECOVERED_CHECKS); do \
+	  $(MAKE) --no-print-directory -o $(BUILD_DIR)/6_final.def -o $(BUILD_DIR)/7_leakage.def $$check \
+	    NODE_ADDRESS_DEF=$(BUILD_DIR)/7_leakage.def NODE_ADDRESS_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_SS.spef \
+	    SCAN_NETLIST=$(BUILD_DIR)/7_leakage.v || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "recovered-checks: FAIL:$$failed"; exit 1; fi; \
+	  echo "recovered-checks: PASS: $(RECOVERED_CHECKS)"
+
 # Whole sign-off
-# The layout is built to GDS, then the sign-off command and every project check run, and the target fails when any of
-# them fails. The command's verdict counts as passed when it is SIGNOFF PASS, or SIGNOFF OPEN, where every failure is
-# listed in signoff/pending.
+# The closed layout is built to GDS and recovered, the views are written, then the sign-off command runs on the closed
+# and on the recovered layout, and every project check runs. The target fails when any of them fails. The command's
+# verdict counts as passed when it is SIGNOFF PASS, or SIGNOFF OPEN, where every failure is listed in signoff/pending.
 # SIGNOFF_ARGS passes more options, such as --record after a change that moves the recorded figures on purpose.
 SIGNOFF_OUT ?= build/signoff/whole
+LEAKAGE_SIGNOFF_OUT ?= build/signoff/leakage
 SIGNOFF_ARGS ?=
-signoff: final
+signoff_run = signoff run $(1) -j $(SIGNOFF_THREADS) --out $(2) $(SIGNOFF_ARGS) > $(LOG_DIR)/$(3).log 2>&1 || failed="$$failed $(3)"; \
+  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(LOG_DIR)/$(3).log | tail -1); \
+  grep -E '^(FAIL|OPEN|fail|open)' $(LOG_DIR)/$(3).log || true; \
+  echo "$(3): verdict: $${verdict:-none}"; verdicts="$$verdicts; $$verdict"; \
+  case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed="$$failed $(3)-verdict";; esac;
+
+signoff: final views
 	@mkdir -p $(LOG_DIR)
-	@echo "== signoff: signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)"
-	@failed=""; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(LOG_DIR)/signoff.log 2>&1 || failed=" signoff-run"; \
-	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(LOG_DIR)/signoff.log | tail -1); \
-	  grep -E '^(FAIL|OPEN|fail|open)' $(LOG_DIR)/signoff.log || true; \
-	  echo "signoff: verdict: $${verdict:-none}"; \
-	  case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed="$$failed verdict";; esac; \
-	  for check in own-checks layout-checks; do \
+	@echo "== signoff: $(SIGNOFF_CONFIG) and signoff/$(DESIGN_TOP)_leakage.toml, -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)"
+	@failed=""; verdicts=""; \
+	  $(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),signoff) \
+	  $(call signoff_run,signoff/$(DESIGN_TOP)_leakage.toml,$(LEAKAGE_SIGNOFF_OUT),signoff_leakage) \
+	  for check in own-checks layout-checks recovered-checks; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	  echo "signoff: PASS: $$verdict, own-checks and layout-checks"
+	  echo "signoff: PASS$$verdicts, own-checks, layout-checks and recovered-checks"
 
 .PRECIOUS: $(BUILD_DIR)/%.stamp
 FORCE:

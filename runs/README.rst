@@ -56,6 +56,23 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
      registers
 27   relabel compare split       placement   -16.5   -464.1     13.7     not kept  --     25704 (72%)
 28   clock trees of run 27       clock tree  10.8    0.0        14.1     --        --     not kept
+29   run 23's netlist to GDS     final       -7.4    -30.8      13.7     3886 / 0  0      not kept
+30   run 27's netlist, scan      global      10.8    0.0        14.1     2459 /    --     not kept
+     enable tree of repair       route                                   103
+31   scan_en and test_mode with  placement   -87.4   -16079.3   15.2     not kept  --     not kept
+     a setup budget of 0 ps
+32   scan enable tree by bin     placement   -102.3  -25081.3   34.3     not kept  --     25084 (70%)
+33   both trees by bin, budget   final       -34.6   -5748.3    7.7      415 / 0   0      not kept
+     of 0 ps
+34   both trees by bin           global      0.6     0.0        13.5     2550 /    --     not kept
+                                 route                                   118
+36   pins spread, register port  final       21.9    0.0        13.3     172 / 0   0      see run 39
+     clear of the node bank
+37   run 36, area price 0.5      final       28.5    0.0        13.9     517 / 0   0      not kept
+38   run 37, hold margin 10 ps   final       30.9    0.0        10.5     409 / 0   0      not kept
+
+20L  run 20 after leakage        recovered   0.0     0.0        12.7     57 / 0    0      21125 (59%)
+     recovery by Vt swap (ECO)
 ===  ==========================  ==========  ======  =========  =======  ========  =====  ===============
 
 The records:
@@ -90,6 +107,15 @@ The records:
 - ``14_revised_engine.rst``: runs 21 to 28, the revised engine's agreement
   with the model, its synthesis and placement, the utilization it needs, and
   the read and candidate paths that runs 24 to 27 brought within the period.
-- ``signoff.csv``: the main figures of the whole sign-off run on run 20, written
-  by ``signoff run --record``; the sign-off's record check compares later
-  runs with it.
+- ``15_third_design.rst``: the third matching engine in the model, its
+  overruns by limit, and the overruns that the member table and the defect
+  list leave on any engine.
+- ``16_leakage_recovery.rst``: run 20L, the Vt swap of run 20's closed layout
+  to RVT where setup at SS and hold at FF allow, the paths that stopped it,
+  the views of the recovered layout and its sign-off runs.
+- ``17_revised_layout.rst``: runs 29 to 39, the revised engine to GDS, the
+  overflow at the first node bank, the scan enable and core reset trees, and
+  the cell count over the ceiling.
+- ``signoff.csv``: the main figures of the last whole sign-off runs
+  (``halley_dec`` and ``halley_dec-leakage``), written by ``signoff run
+  --record``; the sign-off's record check compares later runs with it.
