@@ -273,6 +273,16 @@ module match_sequencer (
   // Judged item and its outcome
   item_t        head;
   logic         node_stopped;
+  logic         join_now;
+  logic         bound_join_now;
+  logic         new_active;
+  logic         first_gone;
+
+  // Walk members and their selects
+  logic [6:0]   walk_x;
+  logic [127:0] walk_x_select;
+  logic [6:0]   walk_y;
+  logic [127:0] walk_y_select;
 
   match_members u_members (
     .clk              (clk),
@@ -568,13 +578,10 @@ module match_sequencer (
   logic        same_cluster;
   logic        reach_v;
   logic        reach_both;
-  logic        join_now;
-  logic        bound_join_now;
   logic        append_far;
   logic        append_node;
   logic        stop_now;
   logic        case_same;
-  logic        new_active;
   logic        visit_over;
   logic [3:0]  judge_weight;
 
@@ -779,10 +786,6 @@ module match_sequencer (
   logic         walking;
   logic         walk_first;
   logic         peel_step;
-  logic [6:0]   walk_x;
-  logic [127:0] walk_x_select;
-  logic [6:0]   walk_y;
-  logic [127:0] walk_y_select;
   logic [1:0]   walk_carry_kind;
   logic [6:0]   walk_carry_parent;
   logic [2:0]   walk_carry_code;
@@ -930,7 +933,6 @@ module match_sequencer (
   logic       first_valid;
   logic       first_hit;
   logic [5:0] first_settled_hit;
-  logic       first_gone;
   logic       next_found;
   logic [6:0] next_index;
   logic [3:0] next_row;
