@@ -2,7 +2,7 @@
 
 source flow/read_corner.tcl
 source flow/vt_swap.tcl
-set floor $cts_setup_margin
+set floor $recovery_setup_margin
 set start [sta::worst_slack -max]
 set start_limits [report_swap_state closed]
 if {$start < $floor} {
