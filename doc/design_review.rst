@@ -182,10 +182,12 @@ that covers it. Runs are named as in the testbench's table
      - Open. The window service stays within 660 cycles, as the limit
        intends, but an overrun window's corrections are incomplete. A step
        profile (``runs/13_step_profile.rst``) led to the revised engine of
-       the specification, reviewed in rows E1 to E12, whose model overruns
-       7 of the 48 windows and 20% of 10,000 windows at these rates (0.64%
-       without leakage). Its RTL is not in the design yet
-     - ``workload`` (``FIGURE window_overruns``, 27 of 48 windows, held to
+       the specification, reviewed in rows E1 to E12, which the RTL now
+       holds and which overruns 7 of the 48 windows. A third engine in the
+       model leaves 6, and those 6 need more than the 128-entry member
+       table or the 64-entry defect list on any engine
+       (``runs/15_third_design.rst``)
+     - ``workload`` (``FIGURE window_overruns``, 7 of 48 windows, held to
        ``OVERRUN_COUNT`` and to the model)
    * - D7
      - After 65,536 rounds the 16-bit round number wraps; windows close only

@@ -599,8 +599,12 @@ the engine reads every edge's weight from the weight bank beside its node read
 rather than from a copy of the patch's weights. Synthesis gives 89,491 cells
 and 22,254 um2 with the SRAMs, against 64,289 cells and 18,788 um2 for the
 frozen netlist. After the scan swap that is 67.1% of the fixed outline at
-sizing, against 56%, and more than the project's placement check allows
-(8 points over the planned utilization). The outline stays as it is.
+sizing, against 56%, and the outline stays as it is. Repair, hold padding
+and the clock trees add about 15,000 cells, so the routed block holds about
+104,400 cells, over the specification's ceiling of 100,000
+(``runs/17_revised_layout.rst``). The member table alone synthesizes to
+about 38,700 cells, and a smaller table or fewer read ports is the way back
+under the ceiling.
 
 Third matching engine
 ~~~~~~~~~~~~~~~~~~~~~
@@ -876,7 +880,14 @@ outline is held in the floorplan settings. The reworked matching engine must
 fit into it, so its extra cells raise the starting utilization and the die
 is not resized for them. The floorplan check holds the die to exactly 3:2 in
 database units, and the target check holds the starting utilization nearer
-56% than that of the 3:2 dies one step smaller and larger.
+56% than that of the 3:2 dies one step smaller and larger within the die-area
+goal. The floorplan check bounds the growth in placement to 8 points over the
+utilization that it measures at the start.
+
+The register port's pins stand on the north edge at least four tracks apart,
+and the north span ends 21.6 um west of the first node bank. With a pitch of
+one track the pins crowded against that bank, and their wires over it left
+global routing over capacity in the strip above its north-west corner.
 
 Data flow west to east. The readout pins are on the west edge, the posterior
 banks in the west half beside the lanes, the history bank at the centre of the
