@@ -11,7 +11,8 @@ layout tool, each with one corner loaded and the flow's constraints
 
 - At SS, every candidate cell is tried at the flavours above its own, RVT
   first, the cells with the most slack first. A swap stands only while setup
-  keeps the clock-tree stage's margin (``cts_setup_margin``, 0 ps).
+  keeps its margin (the clock-tree stage's 0 ps for run 20L, and
+  ``recovery_setup_margin``, 10 ps, since run 39L below).
 - At FF, the swaps are applied and undone one at a time until every endpoint
   keeps the hold margin (``hold_margin``, 15 ps), or, where repair had left it
   under the margin, the slack it had.
@@ -180,6 +181,55 @@ layout-checks
 own-checks-bad         pass: every check, the two new ones too, fails on its bad
                        case
 =====================  ============================================================
+
+Run 39L
+-------
+
+The same stage ran on run 39, the revised engine's closed layout, whose
+repair had left a quarter of its cells in LVT. With the clock-tree stage's
+setup margin of 0 ps the recovered layout missed setup at sign-off on one
+path, and the node-bank address check found a negative slack:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.000354 ns (at least 0), u_match_engine.u_sequencer.pending_request[9]$_DFF_P_/QN to u_match_engine.u_sequencer.head_weight[2]$_DFF_P_/D; 1 of 41811 endpoints miss, by 0.000354 ns in all
+   node-address: FAIL: setup slack below zero on a node-bank address pin
+
+Recovery now keeps 10 ps of setup at SS (``recovery_setup_margin``). From
+the stage's logs of run 39L::
+
+    vt: 23919 candidate cells, 77608 already at the highest Vt, 2875 clock-tree cells kept
+    vt: 17675 cells swapped, 6244 refusals at 1165 endpoints
+    vt: 9 swaps undone for hold at FF
+    vt: recovered setup WNS 10.0 ps, hold WNS 35.4 ps, 0 limit violations, cells by flavour R 96173 L 8229
+
+======================================  ===============  ==================
+Figure                                  Closed (run 39)  Recovered (39L)
+======================================  ===============  ==================
+RVT cells                               78,507 (75.2%)   96,173 (92.1%)
+LVT cells                               25,895 (24.8%)   8,229 (7.9%)
+SLVT cells                              0                0
+Standard-cell leakage at TT (estimate)  60.66 uW         39.46 uW (-35.0%)
+setup at SS, flow estimate              +21.9 ps         +10.0 ps
+hold at FF, flow estimate               +13.3 ps         +12.1 ps
+setup at SS, sign-off                   +37.5 ps         slack group passed
+hold at FF, sign-off                    +13.2 ps         slack group passed
+======================================  ===============  ==================
+
+The recovered configuration's whole run (``signoff run
+signoff/halley_dec_leakage.toml -j 8 --out build/signoff/leakage --record``)
+passed every group that it had finished when this record was written: lock,
+rebuilt (the committed views reproduce), placement, size, grid, structure,
+design, crossings, coverage, frozen (25 of 25 items), lvs, equiv, bench,
+macros, parasitics, electrical, slack (36 of 36), corners, gatesim, power,
+drc, routing, ir, rtl and mutants. Its audit of the constraints (exceptions,
+clocks, constrained, sdc), the goals and the record had not finished, so
+there is no verdict for run 39L yet, its frozen figures are not read out,
+and the recovered configuration's rows of ``runs/signoff.csv`` are still
+those of run 20L. Of the project's checks on the recovered layout, the Vt
+shares, the leakage, the views' port arcs, the node-bank address paths and
+the scan shift simulation pass, and the target check fails on the
+104,402 cells of the final netlist, over the ceiling of 100,000.
 
 Not checked
 -----------

@@ -70,9 +70,14 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
      clear of the node bank
 37   run 36, area price 0.5      final       28.5    0.0        13.9     517 / 0   0      not kept
 38   run 37, hold margin 10 ps   final       30.9    0.0        10.5     409 / 0   0      not kept
-
+39   run 36 rebuilt by           final       21.9    0.0        13.3     172 / 0   0      24818 (70%)
+     ``make signoff``, tree
+     nets named apart
 20L  run 20 after leakage        recovered   0.0     0.0        12.7     57 / 0    0      21125 (59%)
      recovery by Vt swap (ECO)
+39L  run 39 after leakage        recovered   10.0    0.0        12.1     172 / 0   0      24818 (70%)
+     recovery, 10 ps of setup
+     kept at SS
 ===  ==========================  ==========  ======  =========  =======  ========  =====  ===============
 
 The records:

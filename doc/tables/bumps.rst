@@ -1,4 +1,4 @@
-.. Written by make integration-tables from signoff/power_sources.toml, layout run 20L.
+.. Written by make integration-tables from signoff/power_sources.toml, layout run 39L.
 
 =======  =========  ===========  ====================================  ====================
 Net      Bump pads  Feed points  Pad columns x (um)                    Pad rows y (um)

@@ -3,7 +3,7 @@
 ======  =============  ==================  =============  ==================
 Vt      Cells, closed  Leakage closed, uW  Cells, after   Leakage after, uW
 ======  =============  ==================  =============  ==================
-RVT     63621          10.58               70236          11.49
-LVT     9737           20.38               3122           11.63
-All     73358          30.96               73358          23.12
+RVT     78507          12.80               96173          15.27
+LVT     25895          47.86               8229           24.19
+All     104402         60.66               104402         39.46
 ======  =============  ==================  =============  ==================
