@@ -99,7 +99,9 @@ report_corners cts_built
 protect_node_addresses
 protect_ports
 repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 
 # Legalize
 detailed_placement

@@ -35,7 +35,9 @@ estimate_parasitics -global_routing
 report_corners groute
 global_route -start_incremental
 repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

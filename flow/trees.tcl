@@ -60,9 +60,8 @@ proc buffer_bins {net pins master bin_x bin_y prefix} {
   return $inputs
 }
 
-# Take out the repair buffers that global placement hung on a net, and give their loads back to it
-# Only buffers and inverters that a repair inserted are taken out. Loads that they gave the inverse go on a new net
-# behind one inverter, whose name is returned with the count.
+# Take out the buffers and inverters that synthesis or a repair hung on a net, and give their loads back to it
+# Loads that they gave the inverse go on a new net behind one inverter, whose name is returned with the count.
 proc strip_repair_tree {net inverter_master label} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -79,7 +78,7 @@ proc strip_repair_tree {net inverter_master label} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match rebuffer* [$inst getName]] && [string match {[BI][UN][FV]*} $master]} {
+      if {[string match {[BI][UN][FV]*} $master]} {
         lappend repeaters $inst
         set flip [string match INV* $master]
         foreach output [$inst getITerms] {
@@ -165,12 +164,12 @@ proc driven_net {inst_name} {
   error "tree: $inst_name drives nothing"
 }
 
-# Build a two-level tree on a net in place of its repair buffers
+# Build a two-level tree on a net in place of its buffers
 # Repair alone strings the 20,000 loads of these nets on chains of small buffers with two loads each, so the tree is built by place first.
 proc build_tree {net label inverter_master leaf_master leaf_bin upper_master upper_bin} {
   lassign [strip_repair_tree $net $inverter_master $label] removed inverse
   lassign [bin_tree $net $label $leaf_master $leaf_bin $upper_master $upper_bin] loads leaves uppers
-  puts "scan: $label reaches $loads pins through $leaves leaf and $uppers upper buffers, in place of $removed repair buffers"
+  puts "scan: $label reaches $loads pins through $leaves leaf and $uppers upper buffers, in place of $removed buffers"
   if {$inverse ne "NULL"} {
     lassign [bin_tree $inverse ${label}_inverse $leaf_master $leaf_bin $upper_master $upper_bin] loads leaves uppers
     puts "scan: the inverse of $label reaches $loads pins through $leaves leaf and $uppers upper buffers"

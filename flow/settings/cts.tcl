@@ -13,3 +13,8 @@ set clock_max_skew 30
 # Hold is padded to a margin at both corners, because extracted wires and the typical-only SRAM views leave the estimate short.
 set cts_setup_margin 0
 set hold_margin 15
+
+# Hold padding
+# The kit's delay cells give a small buffer's delay several times over for about twice its area, so fewer cells pad
+# the same hold. The list of cells kept out bars them with the other small sizes; only hold repair takes them.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
