@@ -22,7 +22,8 @@ foreach swap $swaps {
 # Undo swaps until every endpoint keeps its hold slack
 # A higher Vt slows the data and helps hold, but a swapped flop can need more hold time, its clock pin loads its leaf
 # differently, and a swapped load with a smaller input pin speeds up its driver. So the endpoint's own cell goes back
-# first, then the swapped flops on its clock leaf, then the swapped loads along the path.
+# first, then the swapped flops on its clock leaf, then those on the launching flop's leaf, whose clock then comes
+# earlier, then the swapped loads along the path.
 proc hold_misses {short} {
   global hold_margin hold_tolerance
   set misses {}
@@ -54,6 +55,9 @@ proc hold_suspects {path} {
   set endpoint [get_property $path endpoint]
   set suspects [pin_cells [list $endpoint]]
   foreach net [get_nets -quiet -of_objects [get_pins -quiet -of_objects [get_cells -quiet -of_objects $endpoint] -filter "is_clock == 1"]] {
+    lappend suspects {*}[pin_cells [get_pins -quiet -of_objects $net]]
+  }
+  foreach net [get_nets -quiet -of_objects [get_pins -quiet -of_objects [get_cells -quiet -of_objects [get_property $path startpoint]] -filter "is_clock == 1"]] {
     lappend suspects {*}[pin_cells [get_pins -quiet -of_objects $net]]
   }
   foreach point [lreverse [get_property $path points]] {
