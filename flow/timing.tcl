@@ -1,21 +1,44 @@
 # Timing steps behind the clock trees
 
-# Keep repair off the nets into the node banks' address pins
+# Keep repair off the nets into the node banks' address pins, and off those between the pins and their selects
 # The find loop has no room for hold buffers between the address select and the banks, so hold repair pads the register inputs ahead of the select instead.
 proc protect_node_addresses {} {
   set count 0
+  set inner 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock] || ![string match "*u_node_bank*" [$inst getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
       if {[string match "addr_in*" [[$iterm getMTerm] getName]]} {
-        [$iterm getNet] setDoNotTouch 1
+        set net [$iterm getNet]
+        $net setDoNotTouch 1
         incr count
+        # Keep the nets between the pin and its select too, through the inverters and buffers that stand there
+        set driver [$net getFirstOutput]
+        while {$driver ne "NULL"} {
+          set cell [$driver getInst]
+          set inputs {}
+          foreach pin [$cell getITerms] {
+            if {[$pin isInputSignal]} {
+              lappend inputs $pin
+            }
+          }
+          if {[[$cell getMaster] isBlock] || [$cell findITerm CLK] ne "NULL" || [llength $inputs] != 1} {
+            break
+          }
+          set net [[lindex $inputs 0] getNet]
+          if {$net eq "NULL"} {
+            break
+          }
+          $net setDoNotTouch 1
+          incr inner
+          set driver [$net getFirstOutput]
+        }
       }
     }
   }
-  puts "timing: $count address nets of the node banks are kept out of repair"
+  puts "timing: $count address nets of the node banks and $inner nets between them and their selects are kept out of repair"
 }
 
 # Keep the port nets and the reset bypass out of repair

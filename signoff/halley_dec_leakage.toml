@@ -2,6 +2,9 @@
 include = ["signoff/halley_dec.limits.toml", "signoff/power_sources.toml"]
 name = "halley_dec-leakage"
 design = "design.json"
+# Time-outs at twice the default: the single-threaded constraint audit of the recovered layout had written three
+# quarters of its table when the default's 60 minutes ran out, where the closed layout's took 39 minutes.
+patience = 6
 
 [files]
 synth = "build/halley_dec/1_synth.v"
