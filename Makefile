@@ -237,6 +237,15 @@ doc/images/routed.png: $(BUILD_DIR)/6_final.def flow/image_routed.tcl flow/shrin
 
 routed-image: doc/images/routed.png
 
+# Picture of the recovered design, whose cells stand where the routed design's do
+doc/images/recovered.png: $(BUILD_DIR)/7_leakage.def flow/image_routed.tcl flow/shrink_png.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$< STAGE_OUTPUT=$(BUILD_DIR)/recovered_full.png \
+	  openroad -no_init -exit flow/image_routed.tcl > $(LOG_DIR)/image_recovered.log 2>&1
+	python3 flow/shrink_png.py $(BUILD_DIR)/recovered_full.png $@
+
+recovered-image: doc/images/recovered.png
+
 # Floorplan and scan check
 check-floorplan: $(BUILD_DIR)/3_place.def
 	python3 flow/check_floorplan.py --def $(BUILD_DIR)/3_place.def --floorplan $(BUILD_DIR)/2_floorplan.def
@@ -304,7 +313,7 @@ ci:
 	@bash flow/ci_steps.sh
 
 # Project checks beside sign-off
-.PHONY: integration-tables leakage-report leakage-report-bad view-arcs view-arcs-bad own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
+.PHONY: recovered-image integration-tables leakage-report leakage-report-bad view-arcs view-arcs-bad own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
   node-address node-address-bad check-chains layout-checks recovered-checks signoff
 CHECKS_DIR = $(BUILD_DIR)/checks
 CHECK_THREADS ?= 4
