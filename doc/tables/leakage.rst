@@ -1,9 +1,9 @@
-.. Written by make leakage-report from build/halley_dec/6_final.def and build/halley_dec/7_leakage.def, layout run 20L.
+.. Written by make leakage-report from build/halley_dec/6_final.def and build/halley_dec/7_leakage.def, layout run 48L.
 
 ======  =============  ==================  =============  ==================
 Vt      Cells, closed  Leakage closed, uW  Cells, after   Leakage after, uW
 ======  =============  ==================  =============  ==================
-RVT     78507          12.80               96173          15.27
-LVT     25895          47.86               8229           24.19
-All     104402         60.66               104402         39.46
+RVT     75931          12.07               96093          15.00
+LVT     27432          50.96               7270           22.77
+All     103363         63.03               103363         37.77
 ======  =============  ==================  =============  ==================
