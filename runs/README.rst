@@ -73,11 +73,37 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
 39   run 36 rebuilt by           final       21.9    0.0        13.3     172 / 0   0      24818 (70%)
      ``make signoff``, tree
      nets named apart
+40   placement without sizing,   global      10.2    0.0        14.1     5551 /    --     not kept
+     hold delay cells, tree      route                                   47
+     nets stripped of every
+     buffer
+41   run 40 without setup        clock tree  1.5     0.0        13.8     --        --     not kept
+     repair at placement
+42   run 40, placement repair    clock tree  5.5     0.0        13.9     --        --     not kept
+     ends at -100 ps
+43   run 40 with SLVT cells      clock tree  7.9     0.0        13.7     --        --     not kept
+44   run 39's placement, hold    routing     24.0    0.0        15.0     315 / 0   0      see run 47
+     delay cells, tree nets
+     stripped of every buffer
+45   run 40 at a placement       routing     28.8    0.0        15.0     227 / 0   0      not kept
+     density of 0.62
+46   run 40 with a site of       routing     20.9    0.0        15.0     358 / 0   0      not kept
+     padding either side
+47   run 44 rebuilt by           final       43.3    0.0        13.5     315 / 0   0      not kept
+     ``make signoff`` (sign-off
+     figures)
+48   run 47, address nets kept   final       39.9    0.0        7.5      318 / 0   0      24617 (70%)
+     out of repair up to their
+     selects
 20L  run 20 after leakage        recovered   0.0     0.0        12.7     57 / 0    0      21125 (59%)
      recovery by Vt swap (ECO)
 39L  run 39 after leakage        recovered   10.0    0.0        12.1     172 / 0   0      24818 (70%)
      recovery, 10 ps of setup
      kept at SS
+47L  run 47 after leakage        recovered   10.0    0.0        14.7     315 / 0   0      not kept
+     recovery
+48L  run 48 after leakage        recovered   10.0    0.0        14.0     318 / 0   0      24617 (70%)
+     recovery
 ===  ==========================  ==========  ======  =========  =======  ========  =====  ===============
 
 The records:
@@ -121,6 +147,10 @@ The records:
 - ``17_revised_layout.rst``: runs 29 to 39, the revised engine to GDS, the
   overflow at the first node bank, the scan enable and core reset trees, and
   the cell count over the ceiling.
+- ``18_cell_count.rst``: runs 40 to 48, the third attempt at the routed cell
+  count: where the cells come from, placement without sizing, the kit's delay
+  cells for hold, probes of synthesis, the hold cell that run 47 put on a
+  node-bank address path, and the count that is left.
 - ``signoff.csv``: the main figures of the last whole sign-off runs
   (``halley_dec`` and ``halley_dec-leakage``), written by ``signoff run
   --record``; the sign-off's record check compares later runs with it.

@@ -5,36 +5,32 @@ halley_dec,bench_round_update_cycles,483
 halley_dec,bench_window_cycles,606
 halley_dec,bench_window_overruns,7
 halley_dec,bench_window_wait_cycles,648
-halley_dec,cell_area_um2,16364
+halley_dec,cell_area_um2,16228.3
 halley_dec,core_area_um2,35610.2
 halley_dec,die_area_um2,37294.5
 halley_dec,excepted_endpoints,348
 halley_dec,exceptions,14
-halley_dec,hold_slack_ns,0.013179
+halley_dec,hold_slack_ns,0.013464
 halley_dec,max_delays_ns,1
 halley_dec,period_ns,1
-halley_dec,power_mw,66.7723
-halley_dec,setup_slack_ns,0.037505
+halley_dec,power_mw,66.2201
+halley_dec,setup_slack_ns,0.043335
 halley_dec,synth_cells,89483
 halley_dec,timed_endpoints,83980
-halley_dec,wire_length_um,887793
+halley_dec,wire_length_um,881793
 halley_dec-leakage,bench_ancilla_latency_cycles,7
-halley_dec-leakage,bench_cycles,44554
+halley_dec-leakage,bench_cycles,44274
 halley_dec-leakage,bench_round_update_cycles,483
-halley_dec-leakage,bench_window_cycles,583
-halley_dec-leakage,bench_window_overruns,27
-halley_dec-leakage,bench_window_wait_cycles,607
-halley_dec-leakage,cell_area_um2,12011.8
+halley_dec-leakage,bench_window_cycles,606
+halley_dec-leakage,bench_window_overruns,7
+halley_dec-leakage,bench_window_wait_cycles,648
+halley_dec-leakage,cell_area_um2,16228.3
 halley_dec-leakage,core_area_um2,35610.2
 halley_dec-leakage,die_area_um2,37294.5
-halley_dec-leakage,excepted_endpoints,348
-halley_dec-leakage,exceptions,14
-halley_dec-leakage,hold_slack_ns,0.012313
-halley_dec-leakage,max_delays_ns,1
+halley_dec-leakage,hold_slack_ns,0.013464
 halley_dec-leakage,period_ns,1
-halley_dec-leakage,power_mw,62.9781
-halley_dec-leakage,recovered_leakage_mw,1.05163
-halley_dec-leakage,setup_slack_ns,0.002483
-halley_dec-leakage,synth_cells,64289
-halley_dec-leakage,timed_endpoints,68112
-halley_dec-leakage,wire_length_um,578382
+halley_dec-leakage,power_mw,66.1606
+halley_dec-leakage,recovered_leakage_mw,1.06643
+halley_dec-leakage,setup_slack_ns,0.01353
+halley_dec-leakage,synth_cells,89483
+halley_dec-leakage,wire_length_um,881793
