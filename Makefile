@@ -360,10 +360,12 @@ xprop-bad:
 # TARGETS_NETLIST, where given, is counted in place of the DEF's cells.
 TARGETS_DEF ?= $(BUILD_DIR)/3_place.def
 TARGETS_NETLIST ?=
+TARGETS_STAGE ?= placed
 targets: $(BUILD_DIR)/3_place.def
 	@echo "== targets: $(TARGETS_DEF) $(TARGETS_NETLIST)"
 	@python3 signoff/checks/targets.py --def $(TARGETS_DEF) --floorplan $(BUILD_DIR)/2_floorplan.def \
-	  $(if $(TARGETS_NETLIST),--netlist $(TARGETS_NETLIST)) --lef $(CHECK_LEFS)
+	  $(if $(TARGETS_NETLIST),--netlist $(TARGETS_NETLIST)) --lef $(CHECK_LEFS) \
+	  --pending signoff/pending --stage $(TARGETS_STAGE)
 
 # The target check must fail on a design heavy in SLVT cells
 targets-bad:
@@ -373,6 +375,12 @@ targets-bad:
 	  --floorplan tests/cases/targets_slvt_heavy/placed.def --lef $(CHECK_LEFS) > $(CHECKS_DIR)/targets_bad.log 2>&1; then \
 	  echo "the target check passed 60% SLVT cells"; exit 1; fi
 	@grep "FAIL: SLVT share" $(CHECKS_DIR)/targets_bad.log
+	@echo "== targets-bad: a listed miss that is met must fail"
+	@if python3 signoff/checks/targets.py --def tests/cases/targets_slvt_heavy/placed.def \
+	  --floorplan tests/cases/targets_slvt_heavy/placed.def --lef $(CHECK_LEFS) \
+	  --pending tests/cases/targets_slvt_heavy/pending --stage placed > $(CHECKS_DIR)/targets_bad_listed.log 2>&1; then \
+	  echo "the target check passed a listed cell count that is met"; exit 1; fi
+	@grep "FAIL: cell count: .*but met: remove the row" $(CHECKS_DIR)/targets_bad_listed.log
 
 # Skew and insertion delay of clk_core at both corners
 CLOCK_TREE_DEF ?= $(BUILD_DIR)/4_cts.def
@@ -423,7 +431,8 @@ leakage-report: $(BUILD_DIR)/7_leakage.def
 	@echo "== leakage-report: $(BUILD_DIR)/6_final.def against $(BUILD_DIR)/7_leakage.def"
 	@python3 signoff/checks/leakage.py --closed $(BUILD_DIR)/6_final.def --recovered $(BUILD_DIR)/7_leakage.def \
 	  --lib $(TT_LIBS) --table $(LEAKAGE_TABLE) --run $(LAYOUT_RUN)
-	@$(MAKE) --no-print-directory targets TARGETS_DEF=$(BUILD_DIR)/7_leakage.def TARGETS_NETLIST=$(BUILD_DIR)/7_leakage.v
+	@$(MAKE) --no-print-directory targets TARGETS_DEF=$(BUILD_DIR)/7_leakage.def TARGETS_NETLIST=$(BUILD_DIR)/7_leakage.v \
+	  TARGETS_STAGE=recovered
 
 # The leakage check must fail on a recovery that lowers the Vt
 leakage-report-bad:
@@ -510,6 +519,7 @@ recovered-checks: views
 # The closed layout is built to GDS and recovered, the views are written, then the sign-off command runs on the closed
 # and on the recovered layout, and every project check runs. The target fails when any of them fails. The command's
 # verdict counts as passed when it is SIGNOFF PASS, or SIGNOFF OPEN, where every failure is listed in signoff/pending.
+# A miss of an own check stands there under a key without a colon, and the target then ends with OPEN in place of PASS.
 # SIGNOFF_ARGS passes more options, such as --record after a change that moves the recorded figures on purpose.
 SIGNOFF_OUT ?= build/signoff/whole
 LEAKAGE_SIGNOFF_OUT ?= build/signoff/leakage
@@ -529,7 +539,10 @@ signoff: final views
 	  for check in own-checks layout-checks recovered-checks; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	  echo "signoff: PASS$$verdicts, own-checks, layout-checks and recovered-checks"
+	  listed=$$(grep -E '^[^#: ]+ ' signoff/pending | cut -d' ' -f1 | tr '\n' ' '); \
+	  case "$$verdicts" in *OPEN*) listed="$$listed(and the command's)";; esac; \
+	  if [ -n "$$listed" ]; then echo "signoff: OPEN$$verdicts; open on the listed misses $$listed"; \
+	  else echo "signoff: PASS$$verdicts, own-checks, layout-checks and recovered-checks"; fi
 
 .PRECIOUS: $(BUILD_DIR)/%.stamp
 FORCE:

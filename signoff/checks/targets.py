@@ -113,6 +113,22 @@ def vt_of(master):
     return VT_NAMES[match.group(1)] if match else None
 
 
+# Read the project's own rows of a pending list, the keys without a colon that begin with this stage
+def read_pending(path, stage):
+    if not os.path.isfile(path):
+        fail(f"no file at {path}")
+    rows = {}
+    for line in open(path):
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#") or ":" in words[0]:
+            continue
+        if words[0].startswith(stage + "_"):
+            if len(words) < 2 or not words[1].strip():
+                fail(f"{path}: row {words[0]} gives no figure or cause")
+            rows[words[0]] = words[1].strip()
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="placed", required=True, help="placed or later DEF")
@@ -125,6 +141,8 @@ def main():
     parser.add_argument("--die-aspect", type=float, default=1.5, help="die width over height")
     parser.add_argument("--slvt-max", type=float, default=32.0, help="percent of cells")
     parser.add_argument("--rvt-min", type=float, default=30.0, help="percent of cells")
+    parser.add_argument("--pending", help="pending list whose own rows (keys without a colon) name listed misses")
+    parser.add_argument("--stage", default="placed", help="prefix of this run's keys in the pending list")
     arguments = parser.parse_args()
 
     for path in [arguments.placed, arguments.floorplan, arguments.limits] + arguments.lef + ([arguments.netlist] if arguments.netlist else []):
@@ -137,9 +155,21 @@ def main():
     say(f"reading {len(arguments.lef)} LEF files")
     masters, sites = read_lefs(arguments.lef)
     results = []
+    listed = read_pending(arguments.pending, arguments.stage) if arguments.pending else {}
+    opened = []
 
+    # A listed miss is open, and a listed target that is met fails, so that its row is removed
     def judge(name, ok, detail):
-        say(f"{'pass' if ok else 'FAIL'}: {name}: {detail}")
+        key = f"{arguments.stage}_{name.replace(' ', '_').lower()}"
+        if key in listed:
+            state = "FAIL" if ok else "open"
+            detail += f" (listed in {arguments.pending} as {key}" + (", but met: remove the row)" if ok else ")")
+            ok = not ok
+            if ok:
+                opened.append(key)
+        else:
+            state = "pass" if ok else "FAIL"
+        say(f"{state}: {name}: {detail}")
         results.append(ok)
 
     # Measure the utilization of the floorplan and of the given stage
@@ -225,8 +255,11 @@ def main():
 
     missed = results.count(False)
     if missed:
-        fail(f"{missed} of {len(results)} targets missed")
-    say(f"PASS: {len(results)} targets met")
+        fail(f"{missed} of {len(results)} targets missed or listed but met")
+    if opened:
+        say(f"OPEN: {len(results) - len(opened)} of {len(results)} targets met, listed misses: {' '.join(opened)}")
+    else:
+        say(f"PASS: {len(results)} targets met")
     return 0
 
 
