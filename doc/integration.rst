@@ -68,8 +68,8 @@ Rail      Block, from the bumps (run 48)          Left for the chip
 ========  ======================================  ======================
 
 The chip's package, bumps and any redistribution above M9 must therefore drop
-no more than the right-hand column, with the block drawing 66.2 mW on the
-workload (run 47, which differs from run 48 by one hold cell).
+no more than the right-hand column, with the block drawing 66.3 mW on the
+workload (run 48).
 
 Clocks
 ------
@@ -80,7 +80,7 @@ chip must balance its own clock to the latency below, measured from the
 block's clock pin to the register and SRAM clock pins without a driver on the
 pin. The sign-off run of the recovered layout also gives the registers' mean
 clock arrival, with the driver of the port budgets on the pin, as
-``clock_latency_ns`` (307.6 ps in run 47, before recovery).
+``clock_latency_ns`` (307.3 ps in run 48, before recovery).
 
 .. include:: tables/clock_latency.rst
 

@@ -169,22 +169,24 @@ setup at SS +39.9 ps and hold at FF +7.5 ps. The node-address check passed
 of the selects). Leakage recovery (run 48L) swapped 20,163 cells to RVT
 and undid one for hold, leaving RVT 96,093 and LVT 7,270 cells.
 
-The whole sign-off run on run 48 (``make signoff``, ``--record``) had passed
-24 groups when this record was written, every one that it had finished:
-setup at SS +46.9 ps, hold at SS, TT and FF +20.8, +12.7 and +8.0 ps (both
-modes; the worst at FF from ``record_select[22]`` to a member's
-``radius[1]``, against +13.5 ps in run 47), IR drop 2.57% on VDD and 1.35% on
-VSS. Its constraint audit, goals and record had not reported, and the
-recovered configuration had not yet run on run 48L. ``runs/signoff.csv``
-holds the rows that run 47's whole runs recorded (run 47L's with the audit
-groups stopped at their time-out).
+The whole sign-off run on run 48 (``make signoff``, ``--record``) ended with
+SIGNOFF OPEN, 28 groups passed and only the overrun goal open: setup at SS
++46.9 ps, hold at SS, TT and FF +20.8, +12.7 and +8.0 ps (both modes; the
+worst at FF from ``record_select[22]`` to a member's ``radius[1]``, against
++13.5 ps in run 47), IR drop 2.57% on VDD and 1.35% on VSS, 66.3 mW on the
+workload and a mean clock latency of 307.3 ps. ``runs/signoff.csv`` holds its
+rows for the closed configuration. The recovered configuration had not yet
+run on run 48L, and its rows there are still those of run 47L (with the
+audit groups stopped at their time-out).
 
 What failed or was not run
 --------------------------
 
 The third attempt leaves the routed count at 103,363 (run 48), over the
 ceiling of 100,000, so the target
-check on the recovered netlist still fails and ``make signoff`` with it.
+check on the recovered netlist still misses. The miss is listed in
+``signoff/pending`` (``recovered_cell_count``), so ``make signoff`` ends
+with OPEN.
 Three attempts have missed: a lower price of area in repair (run 37), a
 lower hold margin (run 38), and the placement, hold and tree changes of
 runs 40 to 46. Taking the constant and equal register bits out of the RTL

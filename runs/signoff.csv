@@ -5,19 +5,19 @@ halley_dec,bench_round_update_cycles,483
 halley_dec,bench_window_cycles,606
 halley_dec,bench_window_overruns,7
 halley_dec,bench_window_wait_cycles,648
-halley_dec,cell_area_um2,16228.3
+halley_dec,cell_area_um2,16275.4
 halley_dec,core_area_um2,35610.2
 halley_dec,die_area_um2,37294.5
 halley_dec,excepted_endpoints,348
 halley_dec,exceptions,14
-halley_dec,hold_slack_ns,0.013464
+halley_dec,hold_slack_ns,0.007968
 halley_dec,max_delays_ns,1
 halley_dec,period_ns,1
-halley_dec,power_mw,66.2201
-halley_dec,setup_slack_ns,0.043335
+halley_dec,power_mw,66.2809
+halley_dec,setup_slack_ns,0.046854
 halley_dec,synth_cells,89483
 halley_dec,timed_endpoints,83980
-halley_dec,wire_length_um,881793
+halley_dec,wire_length_um,881908
 halley_dec-leakage,bench_ancilla_latency_cycles,7
 halley_dec-leakage,bench_cycles,44274
 halley_dec-leakage,bench_round_update_cycles,483
