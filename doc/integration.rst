@@ -8,8 +8,8 @@ carry only the power grid, and the M9 straps are the block's power pins. You
 place it upright (R0 or MY), because the SRAMs' M4 pins stay on track only
 then.
 
-The figures below come from layout run 48 after leakage recovery, run 48L
-(``runs/18_cell_count.rst``). Every table in this document that names a
+The figures below come from release 1.0, layout run 49 after leakage
+recovery, run 49L (``runs/19_release.rst``). Every table in this document that names a
 run is written by a script from the recovered layout, so you regenerate the
 tables rather than edit them when the layout changes::
 
@@ -61,15 +61,15 @@ power of the sustained workload, with the SRAM powers of the specification
 (3 mW for each 256x64, 4 mW for each 256x128 and 6 mW for the 256x256).
 
 ========  ======================================  ======================
-Rail      Block, from the bumps (run 48)          Left for the chip
+Rail      Block, from the bumps (run 49L)         Left for the chip
 ========  ======================================  ======================
 ``VDD``   2.57% (18.0 mV)                         0.43% (3.0 mV)
 ``VSS``   1.35% (9.4 mV)                          1.65% (11.6 mV)
 ========  ======================================  ======================
 
 The chip's package, bumps and any redistribution above M9 must therefore drop
-no more than the right-hand column, with the block drawing 66.3 mW on the
-workload (run 48).
+no more than the right-hand column, with the block drawing 66.2 mW on the
+workload (run 49L).
 
 Clocks
 ------
@@ -80,7 +80,7 @@ chip must balance its own clock to the latency below, measured from the
 block's clock pin to the register and SRAM clock pins without a driver on the
 pin. The sign-off run of the recovered layout also gives the registers' mean
 clock arrival, with the driver of the port budgets on the pin, as
-``clock_latency_ns`` (307.3 ps in run 48, before recovery).
+``clock_latency_ns`` (307.3 ps in run 49L).
 
 .. include:: tables/clock_latency.rst
 

@@ -95,6 +95,8 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
 48   run 47, address nets kept   final       39.9    0.0        7.5      318 / 0   0      24617 (70%)
      out of repair up to their
      selects
+49   run 48 from a clean         final       39.9    0.0        7.5      318 / 0   0      24617 (70%)
+     checkout (release 1.0)
 20L  run 20 after leakage        recovered   0.0     0.0        12.7     57 / 0    0      21125 (59%)
      recovery by Vt swap (ECO)
 39L  run 39 after leakage        recovered   10.0    0.0        12.1     172 / 0   0      24818 (70%)
@@ -104,6 +106,8 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
      recovery
 48L  run 48 after leakage        recovered   10.0    0.0        14.0     318 / 0   0      24617 (70%)
      recovery
+49L  run 49 after leakage        recovered   10.0    0.0        14.0     318 / 0   0      24617 (70%)
+     recovery (release 1.0)
 ===  ==========================  ==========  ======  =========  =======  ========  =====  ===============
 
 The records:
@@ -151,6 +155,9 @@ The records:
   count: where the cells come from, placement without sizing, the kit's delay
   cells for hold, probes of synthesis, the hold cell that run 47 put on a
   node-bank address path, and the count that is left.
+- ``19_release.rst``: release 1.0, runs 49 and 49L built from a clean
+  checkout by ``make signoff``, the verdicts of both configurations, the
+  ``--release`` runs and what stays open.
 - ``signoff.csv``: the main figures of the last whole sign-off runs
   (``halley_dec`` and ``halley_dec-leakage``), written by ``signoff run
   --record``; the sign-off's record check compares later runs with it.

@@ -24,13 +24,17 @@ halley_dec-leakage,bench_round_update_cycles,483
 halley_dec-leakage,bench_window_cycles,606
 halley_dec-leakage,bench_window_overruns,7
 halley_dec-leakage,bench_window_wait_cycles,648
-halley_dec-leakage,cell_area_um2,16228.3
+halley_dec-leakage,cell_area_um2,16275.4
 halley_dec-leakage,core_area_um2,35610.2
 halley_dec-leakage,die_area_um2,37294.5
-halley_dec-leakage,hold_slack_ns,0.013464
+halley_dec-leakage,excepted_endpoints,348
+halley_dec-leakage,exceptions,14
+halley_dec-leakage,hold_slack_ns,0.013627
+halley_dec-leakage,max_delays_ns,1
 halley_dec-leakage,period_ns,1
-halley_dec-leakage,power_mw,66.1606
-halley_dec-leakage,recovered_leakage_mw,1.06643
-halley_dec-leakage,setup_slack_ns,0.01353
+halley_dec-leakage,power_mw,66.2138
+halley_dec-leakage,recovered_leakage_mw,1.0661
+halley_dec-leakage,setup_slack_ns,0.013479
 halley_dec-leakage,synth_cells,89483
-halley_dec-leakage,wire_length_um,881793
+halley_dec-leakage,timed_endpoints,83980
+halley_dec-leakage,wire_length_um,881908

@@ -1,4 +1,4 @@
-.. Written by make integration-tables from build/halley_dec/views/clock_latency_SS.txt and build/halley_dec/views/clock_latency_FF.txt, layout run 48L.
+.. Written by make integration-tables from build/halley_dec/views/clock_latency_SS.txt and build/halley_dec/views/clock_latency_FF.txt, layout run 49L.
 
 ============  ======  =============  ===========  =========
 Clock         Corner  Earliest (ps)  Latest (ps)  Skew (ps)

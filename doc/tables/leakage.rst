@@ -1,4 +1,4 @@
-.. Written by make leakage-report from build/halley_dec/6_final.def and build/halley_dec/7_leakage.def, layout run 48L.
+.. Written by make leakage-report from build/halley_dec/6_final.def and build/halley_dec/7_leakage.def, layout run 49L.
 
 ======  =============  ==================  =============  ==================
 Vt      Cells, closed  Leakage closed, uW  Cells, after   Leakage after, uW

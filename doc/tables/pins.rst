@@ -1,4 +1,4 @@
-.. Written by make integration-tables from build/halley_dec/7_leakage.def, layout run 48L.
+.. Written by make integration-tables from build/halley_dec/7_leakage.def, layout run 49L.
 
 ====================  ======  =====  =====  ============================
 Port                  Dir     Edge   Layer  Position along the edge (um)

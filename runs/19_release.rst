@@ -1,0 +1,102 @@
+Release 1.0
+===========
+
+Release 1.0 is built from a clean checkout of commit ``49a2581`` with an
+empty build folder, by ``make signoff THREADS=8 SIGNOFF_ARGS=--record``,
+then ``make views`` and ``signoff run --release`` on both configurations.
+The layout of this build is run 49 and its leakage recovery run 49L. They
+equal runs 48 and 48L cell for cell: the flow repeats exactly at a fixed
+thread count, and every flow and sign-off figure below is the same as
+there.
+
+Build
+-----
+
+``make signoff`` ran in 186 minutes on eight threads and ended with exit
+status 0 and the line ``signoff: OPEN``, because every miss is listed in
+``signoff/pending``.
+
+============================================  ========  =======================
+Step                                          Minutes   Result
+============================================  ========  =======================
+synthesis to GDS, recovery and views          9         run 49, run 49L
+closed configuration, ``--record``            69        SIGNOFF OPEN
+recovered configuration, ``--record``         102       SIGNOFF OPEN
+own-checks, layout-checks, recovered-checks   7         OPEN on one listed miss
+``make views`` afterwards                     0         nothing out of date
+============================================  ========  =======================
+
+The two verdicts, from the logs of ``build/signoff/whole`` and
+``build/signoff/leakage``::
+
+    OPEN  goals        4 of 5 items passed, 0 s
+    SIGNOFF OPEN halley_dec (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF OPEN halley_dec-leakage (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+
+The open goal in both is ``bench_window_overruns`` (7, at most 0). The
+project's checks, from the same log::
+
+    own-checks: PASS: scan-sim xprop targets
+    layout-checks: PASS: clock-tree node-address check-chains
+    targets: OPEN: 3 of 4 targets met, listed misses: recovered_cell_count
+    recovered-checks: PASS: leakage-report view-arcs node-address scan-sim
+
+Figures
+-------
+
+Timing is the sign-off run's, on extracted wires with 5% OCV, the worst of
+both modes and of register and output paths. Every timing figure rests on the
+SRAMs' typical-only views and is an estimate, and so are the leakage sums.
+
+=================================  ====================  ====================
+Figure                             Closed (run 49)       Recovered (run 49L)
+=================================  ====================  ====================
+Setup WNS at SS, TT, FF            +46.9, +271.7,        +13.5, +231.6,
+                                   +322.6 ps             +302.5 ps
+Hold WNS at SS, TT, FF             +20.8, +12.7,         +40.3, +24.1,
+                                   +8.0 ps               +13.6 ps
+Static IR drop, VDD and VSS        2.57%, 1.35%          2.57%, 1.35%
+Power on the workload at TT        66.28 mW              66.21 mW
+Mean clock latency, ``clk_core``   307.3 ps              307.3 ps
+Standard cells                     103,363               103,363 (20,162
+                                                         resized, 0 moved)
+Vt shares                          RVT 73.5%, LVT 26.5%  RVT 93.0%, LVT 7.0%
+Standard-cell leakage at TT        63.03 uW              37.77 uW (-40.1%)
+Utilization of the core            71.7%                 71.7%
+Router and DRC violations          0, 0                  0, 0
+=================================  ====================  ====================
+
+The frozen check of the recovered configuration found no change to logic,
+placement, clock tree, pins, pin order, outline, ports or any layer. The
+mutant check caught 27 of 30 mutants (18 of 20 control mutants), and
+coverage was 98.8% of lines and 96.8% of branches.
+
+Release runs
+------------
+
+At a release nothing may stand open, so both ``--release`` runs are
+expected to fail on the overrun goal. The cell count is judged by the
+project's own check, not by these runs.
+
+``signoff run signoff/halley_dec.toml --release -j 8 --out
+build/signoff/release`` started after ``make signoff`` ended. Its verdict
+is given below when it has reported.
+
+The recovered configuration's ``--release`` run had not been started when
+this record was written. It takes about 100 minutes, and it cannot share the
+machine with the closed one: the two constraint audits and the two
+command processes would need about 40 of the 47 GB.
+
+What is open
+------------
+
+- ``bench_window_overruns``: 7 of the 48 workload windows end with the
+  overrun mark (``15_third_design.rst``). Three engine designs missed the
+  goal of none.
+- ``recovered_cell_count``: 103,363 standard cells against the
+  specification's ceiling of 100,000 (``18_cell_count.rst``). Three attempts
+  missed it.
+- The DRC deck ran on 77 of the die's 384 windows, as the sign-off command
+  draws them, and 88,611 markers in 16 rules that stock blocks break too
+  were not judged. The kit has no LVS deck, so LVS traced the GDS's metal to
+  the cells' pins and extracted no device.
