@@ -79,13 +79,20 @@ expected to fail on the overrun goal. The cell count is judged by the
 project's own check, not by these runs.
 
 ``signoff run signoff/halley_dec.toml --release -j 8 --out
-build/signoff/release`` started after ``make signoff`` ended. Its verdict
-is given below when it has reported.
+build/signoff/release`` ran after ``make signoff`` ended, on the same build,
+in 67 minutes. It failed on the overrun goal alone, and its record check
+passed all 21 figures against ``runs/signoff.csv`` (the goal's line is
+shortened here)::
 
-The recovered configuration's ``--release`` run had not been started when
-this record was written. It takes about 100 minutes, and it cannot share the
-machine with the closed one: the two constraint audits and the two
-command processes would need about 40 of the 47 GB.
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail bench_window_overruns: 7 (at most 0) [open: 7 of the 48 workload windows end with the overrun mark ...]
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL halley_dec (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+
+The recovered configuration's ``--release`` run has not been run yet. It
+takes about 100 minutes, and it could not share the machine with the closed
+one, since the two constraint audits and the two command processes would
+need about 40 of the 47 GB.
 
 What is open
 ------------
