@@ -217,7 +217,8 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/7_leakage.def $(VIEW_DIR)/$(DESIGN
 	$(call pnr_stage,views_$*,flow/views.tcl,$<,$@)
 	@grep '^views:' $(LOG_DIR)/views_$*.log
 
-views: $(BUILD_DIR)/7_leakage.gds $(VIEW_SDCS) $(VIEW_LIBS)
+# The feed points are named by the recovered configuration's rebuilt check too, so views builds them as well.
+views: $(BUILD_DIR)/7_leakage.gds $(VIEW_SDCS) $(VIEW_LIBS) $(BUILD_DIR)/power_sources.toml
 	@echo "== views: $(VIEW_DIR)"
 	@cp $(BUILD_DIR)/7_leakage.v $(VIEW_DIR)/$(DESIGN_TOP).v
 	@cp $(BUILD_DIR)/7_leakage.gds $(VIEW_DIR)/$(DESIGN_TOP).gds
