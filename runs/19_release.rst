@@ -1,13 +1,19 @@
 Release 1.0
 ===========
 
-Release 1.0 is built from a clean checkout of commit ``49a2581`` with an
-empty build folder, by ``make signoff THREADS=8 SIGNOFF_ARGS=--record``,
-then ``make views`` and ``signoff run --release`` on both configurations.
-The layout of this build is run 49 and its leakage recovery run 49L. They
-equal runs 48 and 48L cell for cell: the flow repeats exactly at a fixed
-thread count, and every flow and sign-off figure below is the same as
-there.
+Release 1.0 is the commit tagged ``v1.0``. Its design, constraint and flow
+files are those of commit ``49a2581``, whose clean checkout with an empty
+build folder was built first, by ``make signoff THREADS=8
+SIGNOFF_ARGS=--record``, then ``make views`` and ``signoff run --release`` on
+both configurations. The layout of that build is run 49 and its leakage
+recovery run 49L. They equal runs 48 and 48L cell for cell: the flow repeats
+exactly at a fixed thread count, and every flow and sign-off figure below is
+the same as there. The recovered configuration's release run on
+``49a2581`` failed its record check, because four of its figures were
+missing from that commit's ``runs/signoff.csv`` (below). The release commit
+carries the full record of the ``--record`` build, and ``make views`` there
+builds the feed points as well.
+
 
 Build
 -----
@@ -89,10 +95,26 @@ shortened here)::
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF FAIL halley_dec (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
 
-The recovered configuration's ``--release`` run has not been run yet. It
-takes about 100 minutes, and it could not share the machine with the closed
-one, since the two constraint audits and the two command processes would
-need about 40 of the 47 GB.
+``signoff run signoff/halley_dec_leakage.toml --release -j 8 --out
+build/signoff/release_leakage`` ran on a second clean checkout of
+``49a2581``, since the first build folder was no longer there. ``make
+views`` built it in 9 minutes; a first start of the release run stopped in
+the rebuilt check with an error, because the feed points that the check
+compares are written by ``make final`` and ``make views`` did not build
+them. After ``make final views`` the run took 80 minutes. It failed on the
+overrun goal and on the record check, whose ``runs/signoff.csv`` at
+``49a2581`` lacked four of the recovered configuration's figures (the
+``--record`` build wrote them afterwards)::
+
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail bench_window_overruns: 7 (at most 0) [open: 7 of the 48 workload windows ...]
+    FAIL  record       17 of 18 items passed, 0 s
+            fail listed: 4 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+    SIGNOFF FAIL halley_dec-leakage (not signed off): 29 passed; failed: goals, record; not applicable: antenna, levels, faults
+
+Every other group passed, among them frozen (25 of 25) and rebuilt (4 of
+4), and the record check passed its other 17 items.
+
 
 What is open
 ------------
