@@ -96,7 +96,13 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
      out of repair up to their
      selects
 49   run 48 from a clean         final       39.9    0.0        7.5      318 / 0   0      24617 (70%)
-     checkout (release 1.0)
+     checkout (first build of
+     release 1.0)
+50   run 49 from a second clean  final       39.9    0.0        7.5      318 / 0   0      24617 (70%)
+     checkout of its commit
+51   run 50 from a clean         final       39.9    0.0        7.5      318 / 0   0      24617 (70%)
+     checkout of the release
+     commit (release 1.0)
 20L  run 20 after leakage        recovered   0.0     0.0        12.7     57 / 0    0      21125 (59%)
      recovery by Vt swap (ECO)
 39L  run 39 after leakage        recovered   10.0    0.0        12.1     172 / 0   0      24818 (70%)
@@ -107,6 +113,11 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
 48L  run 48 after leakage        recovered   10.0    0.0        14.0     318 / 0   0      24617 (70%)
      recovery
 49L  run 49 after leakage        recovered   10.0    0.0        14.0     318 / 0   0      24617 (70%)
+     recovery (first build of
+     release 1.0)
+50L  run 50 after leakage        recovered   10.0    0.0        14.0     318 / 0   0      24617 (70%)
+     recovery
+51L  run 51 after leakage        recovered   10.0    0.0        14.0     318 / 0   0      24617 (70%)
      recovery (release 1.0)
 ===  ==========================  ==========  ======  =========  =======  ========  =====  ===============
 
@@ -157,7 +168,8 @@ The records:
   node-bank address path, and the count that is left.
 - ``19_release.rst``: release 1.0, runs 49 and 49L built from a clean
   checkout by ``make signoff``, the verdicts of both configurations, the
-  ``--release`` runs and what stays open.
+  ``--release`` runs on that commit (runs 49 and 50) and on the release
+  commit (run 51), and what stays open.
 - ``signoff.csv``: the main figures of the last whole sign-off runs
   (``halley_dec`` and ``halley_dec-leakage``), written by ``signoff run
   --record``; the sign-off's record check compares later runs with it.
