@@ -8,8 +8,9 @@ carry only the power grid, and the M9 straps are the block's power pins. You
 place it upright (R0 or MY), because the SRAMs' M4 pins stay on track only
 then.
 
-The figures below come from release 1.0, layout run 49 after leakage
-recovery, run 49L (``runs/19_release.rst``). Every table in this document that names a
+The figures below come from layout run 49 after leakage recovery, run 49L,
+the first build of release 1.0; the release commit's own build, run 51L,
+has the same netlist, DEF and views (``runs/19_release.rst``). Every table in this document that names a
 run is written by a script from the recovered layout, so you regenerate the
 tables rather than edit them when the layout changes::
 

@@ -126,21 +126,20 @@ from ``49a2581``: it adds the record of the ``--record`` build and has
 build folder was built by ``make final views THREADS=8`` in 6 minutes, as
 layout run 51 and its recovery run 51L. Run 51 equals run 50, the second
 build of ``49a2581``: the synthesized, routed and recovered netlists and
-DEFs, the SPEF, the LEF and both Liberty views and the feed points have the
+DEFs, the SPEF at SS, the LEF and both Liberty views and the feed points have the
 same SHA-256 sums. The two GDS files differ in their bytes but not in their
 geometry: a layout compare of each pair of GDS files found no difference
 in any cell or layer.
 
 A first attempt ran ``make signoff`` beside the two ``--release`` runs on
-that build. The two constraint audits together used up the 47 GB of the
-machine within four minutes and the kernel stopped the closed release run,
-so all of it was stopped and run again one configuration at a time:
-``make signoff THREADS=8 SIGNOFF_ARGS=--release`` runs ``signoff run
---release`` on both configurations and then the project's checks. Its
-sign-off runs are the release runs; ``make signoff`` without the release
-bars was not run again on this commit, and its verdicts stand as those of
-run 49 above. It took 144 minutes and ended with exit status 2 and
-the line::
+that build. Two sign-off runs side by side used up the 47 GB of the machine
+within four minutes, and the kernel killed the closed release run, so all of
+it was stopped and run again one configuration at a time: ``make signoff
+THREADS=8 SIGNOFF_ARGS=--release`` runs ``signoff run --release`` on both
+configurations and then the project's checks. Its sign-off runs are the
+release runs; ``make signoff`` without the release bars was not run again on
+this commit, and its verdicts stand as those of run 49 above. It took 144
+minutes and ended with exit status 2 and the line::
 
     signoff: FAIL: signoff signoff-verdict signoff_leakage signoff_leakage-verdict
 
@@ -168,11 +167,10 @@ Every figure of the closed run's report that ``runs/signoff.csv`` records
 equals the recorded one to the file's rounding, among them setup +46.9 ps
 and hold +8.0 ps, 89,483 synthesized cells and 66.28 mW. The same holds for
 the recovered run: setup +13.5 ps, hold +13.6 ps, 66.21 mW and the leakage
-sum. Its frozen check passed 25 of
-25 items and its rebuilt check 4 of 4. The exit status is that of make: the
-target fails whenever a verdict is not PASS or OPEN, and at a release the
-overrun goal, listed for the plain runs, counts as failed. The project's
-checks, from the same log::
+sum. The recovered run's frozen check passed 25 of 25 items and its rebuilt
+check 4 of 4. The exit status is that of make: the target fails whenever a
+verdict is not PASS or OPEN, and at a release the overrun goal, listed for
+the plain runs, counts as failed. The project's checks, from the same log::
 
     own-checks: PASS: scan-sim xprop targets
     layout-checks: PASS: clock-tree node-address check-chains
