@@ -4,7 +4,8 @@
 SYNTH_RUN = gatesyn tools/synth.tcl
 SYNTH_EFFORT ?= high
 SYNTH_DONT_USE = $(DONT_USE_CELLS) SDFH*
-export SYNTH_EFFORT SYNTH_DONT_USE
+SYNTH_BY_MODULE ?=
+export SYNTH_EFFORT SYNTH_DONT_USE SYNTH_BY_MODULE
 
 # Place and route
 PNR_RUN = laypnr -exit

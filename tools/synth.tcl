@@ -21,6 +21,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Group cells by module for a profile
+# Logic is still optimized across the borders, and each cell is then given to the module that it came from.
+if {[info exists ::env(SYNTH_BY_MODULE)] && $::env(SYNTH_BY_MODULE) ne ""} {
+  set_keep_hierarchy -all -across
+}
+
 # Read the design
 set parameters {}
 if {[info exists ::env(SYNTH_LANES)] && $::env(SYNTH_LANES) ne ""} {
