@@ -8,7 +8,7 @@ THREADS ?= 4
 SYNTH_LANES ?=
 export SYNTH_LANES
 
-.PHONY: all synth floorplan place cts route final power-sources routed-image check-floorplan check-floorplan-bad equiv early image ci-flow ci model-tests cases cases-check function bench FORCE
+.PHONY: all synth floorplan place cts route final power-sources routed-image check-floorplan check-floorplan-bad equiv early image profile ci-flow ci model-tests cases cases-check function bench FORCE
 all: final
 
 # Sources
@@ -51,7 +51,7 @@ LAYOUT_KIT = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(DONT_USE_CELL
 # Synthesis
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(FLOW_SDC) constraints/func.sdc
 $(BUILD_DIR)/synth.stamp: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),$(SLOW_LIBS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) lanes=$(SYNTH_LANES))
+	$(call content_stamp,$(SYNTH_INPUTS),$(SLOW_LIBS) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) lanes=$(SYNTH_LANES) by_module=$(SYNTH_BY_MODULE))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -246,6 +246,13 @@ doc/images/recovered.png: $(BUILD_DIR)/7_leakage.def flow/image_routed.tcl flow/
 	python3 flow/shrink_png.py $(BUILD_DIR)/recovered_full.png $@
 
 recovered-image: doc/images/recovered.png
+
+# Cells by unit and kind, and the recovered netlist's cells by the step that added them
+PROFILE_ROUTED ?= $(BUILD_DIR)/7_leakage.v
+profile:
+	@echo "== profile: $(BUILD_DIR)/1_synth.v $(wildcard $(PROFILE_ROUTED))"
+	@python3 flow/cell_profile.py --netlist $(BUILD_DIR)/1_synth.v $(if $(wildcard $(PROFILE_ROUTED)),--routed $(PROFILE_ROUTED)) \
+	  --lef $(CHECK_LEFS)
 
 # Floorplan and scan check
 check-floorplan: $(BUILD_DIR)/3_place.def
