@@ -170,6 +170,9 @@ The records:
   checkout by ``make signoff``, the verdicts of both configurations, the
   ``--release`` runs on that commit (runs 49 and 50) and on the release
   commit (run 51), and what stays open.
+- ``20_area_profile.rst``: release 1.0's cells by unit and kind, register
+  polarity, and the routed cells by the layout step that added them, before
+  the area recovery of release 1.1.
 - ``signoff.csv``: the main figures of the last whole sign-off runs
   (``halley_dec`` and ``halley_dec-leakage``), written by ``signoff run
   --record``; the sign-off's record check compares later runs with it.
