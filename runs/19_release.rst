@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``8045062``, tagged ``v1.0``. Its design, constraint
+Release 1.0 is commit ``8045062``. Its design, constraint
 and flow files are those of commit ``49a2581``, whose clean checkout with an
 empty build folder was built first, by ``make signoff THREADS=8
 SIGNOFF_ARGS=--record``, then ``make views`` and ``signoff run --release``
