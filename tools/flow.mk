@@ -57,3 +57,8 @@ equiv: $(BUILD_DIR)/3_place.def
 # Four-state simulation of the top testbench
 # Registers and memories start unknown, which is the simulator's default.
 FOUR_STATE_SIM = poppy sim --top halley_dec_tb --timescale 1ns/1ps --threads $(THREADS) --seed 1
+
+# Top testbench with the matching engine's step monitor
+# The simulator keeps a second thread busy beside its one simulation thread, so two runs at a time fill four threads.
+STEP_SIM = poppy sim --top halley_dec_tb --timescale 1ns/1ps --threads 1 --build-threads 1 --seed 1
+STEP_JOBS ?= 2
