@@ -302,10 +302,12 @@ model-tests:
 
 cases:
 	python3 tests/gen_cases.py
+	python3 tests/gen_step_cases.py
 
 cases-check:
 	@echo "== cases-check: the committed cases must equal the model's"
 	python3 tests/gen_cases.py --check
+	python3 tests/gen_step_cases.py --check
 
 # Sign-off's function checks on the RTL
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -321,7 +323,7 @@ ci:
 	@bash flow/ci_steps.sh
 
 # Project checks beside sign-off
-.PHONY: recovered-image integration-tables leakage-report leakage-report-bad view-arcs view-arcs-bad own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad targets targets-bad clock-tree clock-tree-bad \
+.PHONY: recovered-image integration-tables leakage-report leakage-report-bad view-arcs view-arcs-bad own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad step-check step-check-bad targets targets-bad clock-tree clock-tree-bad \
   node-address node-address-bad check-chains layout-checks recovered-checks signoff
 CHECKS_DIR = $(BUILD_DIR)/checks
 CHECK_THREADS ?= 4
@@ -363,6 +365,28 @@ xprop-bad:
 	  --work $(CHECKS_DIR)/xprop_bad $(XPROP_FILES) > $(CHECKS_DIR)/xprop_bad.log 2>&1; then \
 	  echo "the four-state check passed a reset too short to act"; exit 1; fi
 	@grep "FAIL: xprop_short_reset: BENCH FAIL: unknown value" $(CHECKS_DIR)/xprop_bad.log
+
+# Matching engine steps of the RTL against the model
+# The runs are the testbench's own, as the design file lists them, and the heavier workloads of the step cases.
+BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+STEP_TESTS ?= $(BENCH_TESTS) steps_dense steps_leakage steps_weights steps_limits
+STEP_FILES = $(RTL_FILES) $(wildcard tests/models/*.sv) tb/halley_dec_tb.sv tb/step_monitor.sv
+step-check:
+	@echo "== step-check: $(STEP_TESTS)"
+	@test -n "$(BENCH_TESTS)" || { echo "steps: FAIL: no testbench runs read from design.json"; exit 1; }
+	@python3 tests/check_steps.py --simulator "$(STEP_SIM)" --jobs $(STEP_JOBS) --tests $(STEP_TESTS) \
+	  --work $(CHECKS_DIR)/steps $(STEP_FILES)
+
+# The step check must fail on a window whose expected steps were raised by one
+step-check-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== step-check-bad: tests/cases/steps_miscounted must fail"
+	@if python3 tests/check_steps.py --simulator "$(STEP_SIM)" --tests latency \
+	  --expected tests/cases/steps_miscounted/expected.txt --work $(CHECKS_DIR)/steps_bad $(STEP_FILES) \
+	  > $(CHECKS_DIR)/steps_bad.log 2>&1; then \
+	  echo "the step check passed a window whose expected steps were raised by one"; exit 1; fi
+	@grep "FAIL: latency: segment 0, window 6 (patch [0-9]*, sequence [0-9]*): [0-9]* steps in the simulation, [0-9]* expected" \
+	  $(CHECKS_DIR)/steps_bad.log
 
 # Utilization, cell count and Vt shares
 # TARGETS_NETLIST, where given, is counted in place of the DEF's cells.
@@ -507,7 +531,7 @@ layout-checks: $(BUILD_DIR)/6_final.def
 
 # Every project check on its bad case
 own-checks-bad:
-	@failed=""; for check in scan-sim-bad xprop-bad targets-bad clock-tree-bad node-address-bad leakage-report-bad view-arcs-bad; do \
+	@failed=""; for check in scan-sim-bad xprop-bad step-check-bad targets-bad clock-tree-bad node-address-bad leakage-report-bad view-arcs-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own-checks-bad: FAIL:$$failed"; exit 1; fi; \
 	  echo "own-checks-bad: PASS: every check failed on its bad case"

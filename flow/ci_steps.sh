@@ -24,6 +24,7 @@ step() {
 step model-tests make model-tests
 step cases-check make cases-check
 step function make function
+step step-check make -k step-check step-check-bad
 step flow make ci-flow
 
 echo "ci: failed steps: ${failures[*]:-none}"
