@@ -319,8 +319,12 @@ that covers it. Runs are named as in the testbench's table
      - A record write takes the port for a step in which a visit judges
        nothing, and the next erased edge's reads start after the last step
        of the one before
-     - Model test ``test_measurement_error_steps``, and the RTL's step count
-       compared with the model on every window (not run yet)
+     - Model test ``test_measurement_error_steps``, and ``make step-check``
+       in continuous integration, which holds the RTL's ``W`` and overrun
+       mark to the model on every window of the twelve runs and of four
+       heavier step runs. ``W`` agrees on every window. Two windows of
+       ``steps_limits`` lack the overrun mark of the peel's guard, so the
+       check fails (run record "Step count check")
    * - E11
      - With ``PEEL_RESERVE`` at 0 and ``STEP_LIMIT`` at 600 an overrun
        window could end at ``W = 675``, past 660 cycles

@@ -173,6 +173,10 @@ The records:
 - ``20_area_profile.rst``: release 1.0's cells by unit and kind, register
   polarity, and the routed cells by the layout step that added them, before
   the area recovery of release 1.1.
+- ``21_step_check.rst``: the step count and overrun mark of every window
+  that the engine finishes in sixteen testbench runs against the model, and
+  the overrun mark that the RTL leaves out when the peel's guard stops
+  peeling between two walks.
 - ``signoff.csv``: the main figures of the last whole sign-off runs
   (``halley_dec`` and ``halley_dec-leakage``), written by ``signoff run
   --record``; the sign-off's record check compares later runs with it.
