@@ -43,7 +43,10 @@ set rail_width 0.018
 set strap_m5 {0.12 0.072 2.16 1.08}
 set strap_m6 {0.288 0.096 4.32 1.08}
 set strap_m7 {0.544 0.128 10.8 2.16}
-set strap_m8 {1.6 1.0 21.6 4.32}
+# M8 pairs repeat every 10 um, a fifth of the bump pitch, and straddle the die's centre line, so that a pair runs under
+# every bump row and each pad's feed points reach an M8 strap of their own rail. At 21.6 um the top row of VDD pads had
+# no M8 strap under it, and the denser M8 also carries more current sideways to the west banks, which no VDD pad covers.
+set strap_m8 {1.6 1.0 10.0 5.38}
 set strap_m9 {1.6 1.0 25.0 4.32}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
