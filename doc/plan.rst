@@ -961,7 +961,9 @@ Signals use M2 to M7 and the clocks M4 to M7. M1 and M2 carry the rails, M5
 and M6 carry straps that also reach the SRAMs' M4 power pins, M7 carries
 0.544 um straps every 10.8 um, and M8 and M9 carry a mesh of 1.6 um straps
 whose M9 straps are the block's power pins. The M8 straps repeat every
-21.6 um for each rail. The M9 straps repeat every 25 um, half the bump pitch,
+10 um for each rail, a fifth of the bump pitch, in VSS and VDD pairs of which
+one is centred on the die's horizontal centre line, so that a pair runs under
+every row of bump pads. The M9 straps repeat every 25 um, half the bump pitch,
 so that every bump pad stands over a strap of its own rail. The vias from M6
 to M7 and from M8 to M9 use wider cut pitches (0.078 and 0.114 um), because
 the default pitch breaks the kit's via spacing there.
