@@ -103,6 +103,12 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
 51   run 50 from a clean         final       39.9    0.0        7.5      318 / 0   0      24617 (70%)
      checkout of the release
      commit (release 1.0)
+52   run 51 with an M8 strap     final       26.9    0.0        12.6     290 / 0   0      24617 (70%)
+     pair under every bump row,
+     every 10 um
+53   run 51 again on four        final       39.9    0.0        7.5      318 / 0   0      24617 (70%)
+     threads (control of run
+     52)
 20L  run 20 after leakage        recovered   0.0     0.0        12.7     57 / 0    0      21125 (59%)
      recovery by Vt swap (ECO)
 39L  run 39 after leakage        recovered   10.0    0.0        12.1     172 / 0   0      24818 (70%)
@@ -177,6 +183,10 @@ The records:
   that the engine finishes in sixteen testbench runs against the model, and
   the overrun mark that the RTL leaves out when the peel's guard stops
   peeling between two walks.
+- ``22_ir_drop.rst``: runs 52 and 53, why release 1.0 dropped 2.57% on VDD
+  but 1.35% on VSS at the bump sites, the M8 strap pair under every bump row
+  that took the drops to 1.74% and 1.03%, and the timing of the rebuilt
+  layout.
 - ``signoff.csv``: the main figures of the last whole sign-off runs
   (``halley_dec`` and ``halley_dec-leakage``), written by ``signoff run
   --record``; the sign-off's record check compares later runs with it.
