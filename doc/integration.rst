@@ -62,15 +62,18 @@ power of the sustained workload, with the SRAM powers of the specification
 (3 mW for each 256x64, 4 mW for each 256x128 and 6 mW for the 256x256).
 
 ========  ======================================  ======================
-Rail      Block, from the bumps (run 49L)         Left for the chip
+Rail      Block, from the bumps (run 52)          Left for the chip
 ========  ======================================  ======================
-``VDD``   2.57% (18.0 mV)                         0.43% (3.0 mV)
-``VSS``   1.35% (9.4 mV)                          1.65% (11.6 mV)
+``VDD``   1.74% (12.2 mV)                         1.26% (8.8 mV)
+``VSS``   1.03% (7.2 mV)                          1.97% (13.8 mV)
 ========  ======================================  ======================
 
 The chip's package, bumps and any redistribution above M9 must therefore drop
 no more than the right-hand column, with the block drawing 66.2 mW on the
-workload (run 49L).
+workload (run 52). Run 52 is the closed layout with an M8 strap pair under
+every bump row. Its leakage recovery, which only swaps cells, was not
+analysed. VDD drops more than VSS because no VDD pad stands over the
+posterior banks at the west edge.
 
 Clocks
 ------
