@@ -7,7 +7,8 @@ the requirements found five more cases (D1 to D5). The revised matching
 engine (specification, "Revised matching engine") was reviewed the same way
 before its RTL, with the requirements and the specification alone, and its
 findings are rows E1 to E8. A second reviewer read the section after those
-fixes and found rows E9 to E12. Each row gives the failing
+fixes and found rows E9 to E12. Row E13 was found later by the step count
+check against the model. Each row gives the failing
 case, its severity, what was changed, and the testbench run or layout run
 that covers it. Runs are named as in the testbench's table
 (``tests/README.rst``).
@@ -322,9 +323,8 @@ that covers it. Runs are named as in the testbench's table
      - Model test ``test_measurement_error_steps``, and ``make step-check``
        in continuous integration, which holds the RTL's ``W`` and overrun
        mark to the model on every window of the twelve runs and of four
-       heavier step runs. ``W`` agrees on every window. Two windows of
-       ``steps_limits`` lack the overrun mark of the peel's guard, so the
-       check fails (run record "Step count check")
+       heavier step runs. ``W`` and the mark agree on every window (run
+       record "Step count check")
    * - E11
      - With ``PEEL_RESERVE`` at 0 and ``STEP_LIMIT`` at 600 an overrun
        window could end at ``W = 675``, past 660 cycles
@@ -338,3 +338,12 @@ that covers it. Runs are named as in the testbench's table
      - low
      - Every judgement in growth takes the programmed weight
      - Model tests of the revised engine
+   * - E13
+     - The peel's guard stopped peeling between two walks with a defect
+       still waiting, and the RTL left the overrun mark off, because it
+       marked only a guard met inside a walk (``steps_limits``, windows 46
+       and 59)
+     - high
+     - The mark is set whenever the guard stops the peel while a walk is
+       under way or a defect with a tree edge waits
+     - ``make step-check`` (``steps_limits``)

@@ -1469,12 +1469,18 @@ module match_sequencer (
   end
 
   // Mark the overrun
+  // The guard can stop peeling inside a walk or between two walks while a defect still waits, and either
+  // leaves the window unfinished.
+  logic peel_cut;
+
+  assign peel_cut = phase == PHASE_PEEL && peel_over && (peel_walking || next_found_peel);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       overrun <= 1'b0;
     end else if (take) begin
       overrun <= take_overrun && !take_dropped;
-    end else if (mark_overrun || (judge && stop_now) || (phase == PHASE_PEEL && step_x_valid && peel_over)) begin
+    end else if (mark_overrun || (judge && stop_now) || peel_cut) begin
       overrun <= 1'b1;
     end
   end

@@ -103,6 +103,24 @@ continuous integration fail until the sequencer marks the overrun when the
 guard stops peeling with a defect left to walk. The miss is listed in
 ``signoff/pending`` as ``step_overrun_mark``.
 
+Fix
+---
+
+The sequencer now marks the overrun whenever the guard stops the peel while a
+walk is under way or a defect with a tree edge still waits
+(``peel_cut`` in ``match_sequencer.sv``), which is the specification's rule.
+``W`` does not change, since the guard stops the peel at the same step. With
+the fix, ``make step-check`` passes on all sixteen runs:
+
+.. code-block:: text
+
+   steps: steps_limits: pass: 60 windows compared (32 overrun, 0 dropped), 0 lost, 0 cut off by a core reset, 60 services timed
+   steps: PASS: 662 windows of 16 runs agree with the model in steps and overrun mark (173 overrun, 17 dropped, 6 lost, 8 cut off by a core reset), and 609 windows took W + 4 cycles (17 s)
+
+The twelve testbench runs on their locked cases pass as before, since none of
+their windows reaches the case. The row ``step_overrun_mark`` left
+``signoff/pending``.
+
 Bad input
 ---------
 
@@ -125,9 +143,9 @@ at a time. The step runs' generator adds about 2 s to ``make cases-check``.
 What was not run
 ----------------
 
-Windows 47 to 59 of ``steps_limits`` are compared only by the copy of the
-testbench named above, because the testbench stops at the first
-mismatch. The monitor runs only in the simulator of ``tools/flow.mk``, not in
+Before the fix, windows 47 to 59 of ``steps_limits`` were compared only by
+the copy of the testbench named above, because the testbench stops at the
+first mismatch. The monitor runs only in the simulator of ``tools/flow.mk``, not in
 Verilator, which the sign-off command uses for the testbench. No netlist was
 simulated with the monitor, and the whole of ``make ci`` was not run, only its
 new step.
