@@ -106,13 +106,13 @@ module match_sequencer (
   logic [15:0]  first_round;
   logic [6:0]   defects;
   logic [5:0]   edge_total;
-  logic [3:0]   first_row;
+  logic [2:0]   first_row;
   logic         dropped;
   logic         overrun;
   logic [11:0]  steps;
   logic         bank;
   logic [4:0]   list_reads;
-  logic [4:0]   defect_words;
+  logic [3:0]   defect_words;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -121,11 +121,11 @@ module match_sequencer (
       first_round <= 16'd0;
       defects <= 7'd0;
       edge_total <= 6'd0;
-      first_row <= 4'd0;
+      first_row <= 3'd0;
       dropped <= 1'b0;
       bank <= 1'b0;
       list_reads <= 5'd0;
-      defect_words <= 5'd0;
+      defect_words <= 4'd0;
     end else if (take) begin
       patch <= take_patch;
       sequence_number <= take_sequence;
@@ -133,17 +133,22 @@ module match_sequencer (
       defects <= take_defects;
       edge_total <= take_edges;
       // Only a patch's first window has rows before round 0, and it closes at R = offset + 8
-      first_row <= take_first ? {1'b0, ~take_round[2:0]} : 4'd0;
+      first_row <= take_first ? ~take_round[2:0] : 3'd0;
       dropped <= take_dropped;
       bank <= take_bank;
-      defect_words <= 5'((take_defects + 7'd7) >> 3);
+      // The defect list holds at most 64 entries, eight words
+      defect_words <= 4'((take_defects + 7'd7) >> 3);
       list_reads <= 5'((take_defects + 7'd7) >> 3) + 5'((take_edges + 6'd7) >> 3);
     end
   end
 
   // Check the step limit against thresholds registered once a window, so that no sum sits on the decision
-  logic [12:0] grow_threshold;
-  logic [12:0] peel_threshold;
+  // The thresholds are signed, and STEP_LIMIT - PEEL_RESERVE - 3 needs only 12 bits and STEP_LIMIT - 3 only 11,
+  // so the registers keep those bits and the compares extend the sign.
+  logic [11:0] grow_threshold;
+  logic [10:0] peel_threshold;
+  logic [12:0] grow_level;
+  logic [12:0] peel_level;
   logic [12:0] grow_threshold_next;
   logic [12:0] peel_threshold_next;
   logic        grow_over;
@@ -155,13 +160,16 @@ module match_sequencer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      grow_threshold <= 13'd0;
-      peel_threshold <= 13'd0;
+      grow_threshold <= 12'd0;
+      peel_threshold <= 11'd0;
     end else if (take) begin
-      grow_threshold <= grow_threshold_next;
-      peel_threshold <= peel_threshold_next;
+      grow_threshold <= grow_threshold_next[11:0];
+      peel_threshold <= peel_threshold_next[10:0];
     end
   end
+
+  assign grow_level = {grow_threshold[11], grow_threshold};
+  assign peel_level = {{2{peel_threshold[10]}}, peel_threshold};
 
   // Register the limit checks for the next count, so that the decision starts from flags
   // The count rises by at most one a cycle, so steps + 1 > threshold is steps >= threshold. A take clears the
@@ -174,11 +182,11 @@ module match_sequencer (
       grow_over <= grow_threshold_next[12];
       peel_over <= peel_threshold_next[12];
     end else if (step_taken) begin
-      grow_over <= grow_threshold[12] || {1'b0, steps} >= grow_threshold;
-      peel_over <= peel_threshold[12] || {1'b0, steps} >= peel_threshold;
+      grow_over <= grow_level[12] || {1'b0, steps} >= grow_level;
+      peel_over <= peel_level[12] || {1'b0, steps} >= peel_level;
     end else begin
-      grow_over <= grow_threshold[12] || {1'b0, steps} > grow_threshold;
-      peel_over <= peel_threshold[12] || {1'b0, steps} > peel_threshold;
+      grow_over <= grow_level[12] || {1'b0, steps} > grow_level;
+      peel_over <= peel_level[12] || {1'b0, steps} > peel_level;
     end
   end
 
@@ -252,13 +260,11 @@ module match_sequencer (
   logic [6:0]   first_index;
   logic [3:0]   first_row_node;
   logic [6:0]   first_check;
-  logic [27:0]  first_table_check;
   logic [5:0]   first_settled;
   logic         second_found;
   logic [6:0]   second_index;
   logic [3:0]   second_row_node;
   logic [6:0]   second_check;
-  logic [27:0]  second_table_check;
   logic [5:0]   second_settled;
   logic [63:0]  peel_taken;
   logic         next_found_peel;
@@ -370,13 +376,11 @@ module match_sequencer (
     .first_index      (first_index),
     .first_row        (first_row_node),
     .first_check      (first_check),
-    .first_table_check (first_table_check),
     .first_settled    (first_settled),
     .second_found     (second_found),
     .second_index     (second_index),
     .second_row       (second_row_node),
     .second_check     (second_check),
-    .second_table_check (second_table_check),
     .second_settled   (second_settled),
     .defects          (defects),
     .peel_taken       (peel_taken),
@@ -786,7 +790,7 @@ module match_sequencer (
   logic         walking;
   logic         walk_first;
   logic         peel_step;
-  logic [1:0]   walk_carry_kind;
+  logic         walk_carry_bound;
   logic [6:0]   walk_carry_parent;
   logic [2:0]   walk_carry_code;
   logic [6:0]   walk_carry_grandparent;
@@ -834,7 +838,7 @@ module match_sequencer (
 
   always_comb begin
     write_x = walking;
-    write_x_kind = walk_carry_kind;
+    write_x_kind = walk_carry_bound ? PARENT_BOUND : PARENT_MEMBER;
     write_x_parent = walk_carry_parent;
     write_x_code = walk_turned ? y_back : walk_carry_code;
     write_x_grandparent = walk_carry_grandparent;
@@ -867,7 +871,7 @@ module match_sequencer (
       walk_x_select <= walk_from_v ? v_select : record_select;
       walk_y <= walk_from_v ? v_parent : far_parent;
       walk_y_select <= one_hot(walk_from_v ? v_parent : far_parent);
-      walk_carry_kind <= bound_join_now ? PARENT_BOUND : PARENT_MEMBER;
+      walk_carry_bound <= bound_join_now;
       walk_carry_parent <= walk_from_v ? 7'(record - 8'd1) : v_index;
       walk_carry_code <= walk_from_v ? head.code : head.far_code;
       walk_turned <= 1'b0;
@@ -884,7 +888,7 @@ module match_sequencer (
       end
       // Leave the carried edge alone in the peel, which never writes it, to keep the peel's look-up off its input
       if (walking) begin
-        walk_carry_kind <= PARENT_MEMBER;
+        walk_carry_bound <= 1'b0;
         walk_carry_parent <= walk_y;
         walk_turned <= 1'b1;
         walk_turn_check <= b_check;
@@ -959,6 +963,11 @@ module match_sequencer (
   edge_read_t [5:0] first_reads;
   edge_read_t [5:0] second_reads;
   edge_read_t [5:0] visit_reads;
+  edge_read_t [3:0] visit_space_reads;
+  logic [7:0]       visit_down_address;
+  logic [7:3]       visit_up_address;
+  logic             visit_up_bound;
+  logic [3:0]       visit_time_word;
 
   function automatic logic [3:0] time_weight_word(logic [6:0] check);
     logic [7:0] index;
@@ -976,7 +985,7 @@ module match_sequencer (
 
     /* verilator lint_off PINCONNECTEMPTY */
     match_edge_table u_first_table (
-      .check       (first_table_check[7 * c +: 7]),
+      .check       (first_check),
       .code        (2'(c)),
       .exists      (),
       .qubit       (first_qubit),
@@ -986,7 +995,7 @@ module match_sequencer (
     );
 
     match_edge_table u_second_table (
-      .check       (second_table_check[7 * c +: 7]),
+      .check       (second_check),
       .code        (2'(c)),
       .exists      (),
       .qubit       (second_qubit),
@@ -1108,7 +1117,7 @@ module match_sequencer (
       list_defects <= take_defects != 7'd0;
       list_block <= 4'd0;
     end else if (list_read) begin
-      if (list_defects && {1'b0, list_block} + 5'd1 == defect_words) begin
+      if (list_defects && {1'b0, list_block} + 5'd1 == {1'b0, defect_words}) begin
         list_address <= EDGE_LIST_WORD;
         list_defects <= 1'b0;
         list_block <= 4'd0;
@@ -1284,9 +1293,21 @@ module match_sequencer (
     if (start_visit) begin
       v_row <= next_row;
       v_check <= next_check;
-      visit_reads <= first_gone ? second_reads : first_reads;
+      {visit_up_bound, visit_up_address} <= first_gone ? {second_reads[5].bound, second_reads[5].address[7:3]}
+                                                       : {first_reads[5].bound, first_reads[5].address[7:3]};
+      visit_down_address <= first_gone ? second_reads[4].address : first_reads[4].address;
+      visit_time_word <= first_gone ? second_reads[4].weight_word : first_reads[4].weight_word;
+      visit_space_reads <= first_gone ? second_reads[3:0] : first_reads[3:0];
     end
   end
+
+  // Rebuild the time edges' reads of the visit
+  // Both time edges have one weight word, and the node words of rows r + 1 and r - 1 lie 20 apart, or 116
+  // across the row wrap, so the upper read's low three address bits follow from the lower one's.
+  assign visit_reads[3:0] = visit_space_reads;
+  assign visit_reads[4] = {1'b0, visit_down_address, visit_time_word};
+  assign visit_reads[5] = {visit_up_bound, visit_up_address, !visit_down_address[2], visit_down_address[1:0],
+                           visit_time_word};
 
   always_ff @(posedge clk) begin
     if (rst || take) begin
@@ -1406,7 +1427,7 @@ module match_sequencer (
         flip_qubit[k] <= 7'd0;
         flip_check[k] <= 7'd0;
       end else begin
-        flip[k] <= toggle[k] && toggle_code[k] < 3'd4 && toggle_row[k] <= 4'd7 && toggle_row[k] >= first_row;
+        flip[k] <= toggle[k] && toggle_code[k] < 3'd4 && toggle_row[k] <= 4'd7 && toggle_row[k] >= {1'b0, first_row};
         flip_z[k] <= toggle_check[k] < 7'd40;
         flip_carry[k] <= toggle[k] && ((toggle_code[k] == 3'd5 && toggle_row[k] == 4'd7)
                                        || (toggle_code[k] == 3'd4 && toggle_row[k] == 4'd8));
@@ -1500,6 +1521,7 @@ module match_sequencer (
   // Emit the three beats from a register; the first output cycle loads the header
   logic beat_open;
   logic [1:0] beat_index;
+  logic [80:0] beat_bits;
 
   assign beat_open = phase == PHASE_OUTPUT && !beat_valid && beat_index == 2'd0;
 
@@ -1528,19 +1550,22 @@ module match_sequencer (
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_data <= '0;
+    beat_bits <= '0;
     if (beat_open) begin
-      beat_data[3:0] <= patch;
-      beat_data[23:8] <= sequence_number;
-      beat_data[39:24] <= first_round;
-      beat_data[40] <= overrun;
-      beat_data[41] <= dropped;
+      beat_bits[3:0] <= patch;
+      beat_bits[23:8] <= sequence_number;
+      beat_bits[39:24] <= first_round;
+      beat_bits[40] <= overrun;
+      beat_bits[41] <= dropped;
     end else if (beat_index == 2'd0) begin
-      beat_data[80:0] <= x_flips;
+      beat_bits <= x_flips;
     end else begin
-      beat_data[80:0] <= z_flips;
+      beat_bits <= z_flips;
     end
   end
+
+  // Leave the bits above the flips zero in every beat
+  assign beat_data = {47'd0, beat_bits};
 
   assign carry_write = beat_valid && beat_ready && beat_last;
   assign carry_patch = patch;
