@@ -8,7 +8,10 @@ module correction_egress (
   // Beats from the engine
   input  logic         beat_valid,
   output logic         beat_ready,
+  // Bits 127:81 of every beat are zero
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] beat_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         beat_last,
   output logic         beat_last_accepted,
 
@@ -22,7 +25,7 @@ module correction_egress (
   // Park a beat in the skid register while the pins are held, so that
   // beat_ready comes from a register and not from corr_ready
   logic         skid_valid;
-  logic [127:0] skid_data;
+  logic [80:0]  skid_data;
   logic         skid_last;
   logic         out_open;
   logic         take_beat;
@@ -52,8 +55,10 @@ module correction_egress (
   end
 
   // Load the pin registers and the skid register
-  logic out_clk;
-  logic skid_clk;
+  // Beats set only their low 81 bits, so the pins above them are tied low.
+  logic        out_clk;
+  logic        skid_clk;
+  logic [80:0] pin_data;
 
   clock_gate u_out_gate (
     .clk         (clk),
@@ -73,19 +78,21 @@ module correction_egress (
 
   always_ff @(posedge out_clk) begin
     if (rst) begin
-      corr_data <= '0;
+      pin_data <= '0;
       corr_last <= 1'b0;
     end else if (skid_valid) begin
-      corr_data <= skid_data;
+      pin_data <= skid_data;
       corr_last <= skid_last;
     end else begin
-      corr_data <= beat_data;
+      pin_data <= beat_data[80:0];
       corr_last <= beat_last;
     end
   end
 
+  assign corr_data = {47'd0, pin_data};
+
   always_ff @(posedge skid_clk) begin
-    skid_data <= beat_data;
+    skid_data <= beat_data[80:0];
     skid_last <= beat_last;
   end
 

@@ -44,14 +44,14 @@ module erasure_unit #(
 
   // Offer a word three cycles after its done event, when the flags of its last update
   // have arrived
-  localparam logic [2:0] SETTLE_CYCLES = 3'd3;
+  localparam logic [1:0] SETTLE_CYCLES = 2'd3;
 
   logic [SLOTS-1:0][240:0] word;
   logic [SLOTS-1:0][3:0]   patch;
   logic [SLOTS-1:0]        invalid;
   logic [SLOTS-1:0]        silent;
   logic [SLOTS-1:0]        waiting;
-  logic [SLOTS-1:0][2:0]   settle;
+  logic [SLOTS-1:0][1:0]   settle;
   logic [1:0]              head;
 
   // Collect syndrome bits and flags
@@ -135,7 +135,7 @@ module erasure_unit #(
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (settle[slot] != '0) begin
-          settle[slot] <= settle[slot] - 3'd1;
+          settle[slot] <= settle[slot] - 2'd1;
         end
         if (done_valid && done_slot == 2'(slot)) begin
           waiting[slot] <= 1'b1;

@@ -26,7 +26,7 @@ module filter_lane #(
   input  logic [7:0]        op_llr,
   input  logic [6:0]        op_index,
   input  logic [1:0]        op_slot,
-  input  logic [7:0]        op_age,
+  input  logic [7:0]        result_age,
   output logic              ancilla_ready,
   output logic              data_ready,
   input  logic              resync_valid,
@@ -59,7 +59,6 @@ module filter_lane #(
   localparam int DATA_WORDS = (DATA_QUBITS + 1) / 2;
   localparam logic [7:0] DATA_BASE = 8'd128;
   localparam logic [24:0] PRIOR = {1'b0, 12'd640, 12'd0};
-  localparam logic [63:0] PRIOR_WORD = {7'b0, PRIOR, 7'b0, PRIOR};
   localparam logic [12:0] COST_MAX = 13'd4095;
 
   // Patch layout
@@ -313,7 +312,6 @@ module filter_lane #(
   logic              s1_pair_pending;
   logic [6:0]        s1_index;
   logic [1:0]        s1_slot;
-  logic [7:0]        s1_age;
   logic [7:0]        s1_address;
   logic [24:0]       s1_other;
   logic [7:0]        s1_llr;
@@ -344,7 +342,6 @@ module filter_lane #(
     s1_pair_pending <= !entry_kind && !entry_half;
     s1_index <= op_index;
     s1_slot <= op_slot;
-    s1_age <= saturate_increment(op_age);
     s1_address <= entry_address;
     s1_other <= entry_other;
     s1_llr <= op_llr;
@@ -364,7 +361,6 @@ module filter_lane #(
   logic              s2_pair_pending;
   logic [6:0]        s2_index;
   logic [1:0]        s2_slot;
-  logic [7:0]        s2_age;
   logic [7:0]        s2_address;
   logic [24:0]       s2_other;
   logic [1:0][12:0]  s2_low;
@@ -510,7 +506,6 @@ module filter_lane #(
     s2_pair_pending <= s1_pair_pending && !(entry_second_ancilla && entry_address == s1_address);
     s2_index <= s1_index;
     s2_slot <= s1_slot;
-    s2_age <= saturate_increment(s1_age);
     s2_address <= s1_address;
     s2_other <= s1_other;
     s2_low <= madd_low;
@@ -528,7 +523,6 @@ module filter_lane #(
   logic              s3_pair_pending;
   logic [6:0]        s3_index;
   logic [1:0]        s3_slot;
-  logic [7:0]        s3_age;
   logic [7:0]        s3_address;
   logic [24:0]       s3_other;
   logic [1:0][11:0]  s3_cost;
@@ -572,7 +566,6 @@ module filter_lane #(
     s3_pair_pending <= s2_pair_pending && !(entry_second_ancilla && entry_address == s2_address);
     s3_index <= s2_index;
     s3_slot <= s2_slot;
-    s3_age <= saturate_increment(s2_age);
     s3_address <= s2_address;
     s3_other <= s2_other;
     s3_cost <= posterior_cost;
@@ -599,7 +592,7 @@ module filter_lane #(
   // Age 4 in stage 3 means the beat went to the lane register one cycle after it was taken
   logic s3_prompt;
 
-  assign s3_prompt = s3_age == 8'd4;
+  assign s3_prompt = result_age == 8'd4;
 
   // Write a first half alone when its partner lags by more than three cycles, to keep the
   // ancilla latency within nine
@@ -649,7 +642,7 @@ module filter_lane #(
       first_half_age <= '0;
     end else if (first_half_load && !s3_kind) begin
       first_half_reported <= early_write;
-      first_half_age <= saturate_increment(s3_age);
+      first_half_age <= saturate_increment(result_age);
     end else begin
       first_half_age <= saturate_increment(first_half_age);
       if (write_issue && !s3_kind) begin
@@ -659,12 +652,13 @@ module filter_lane #(
   end
 
   // Assemble the word to write
-  logic [24:0] partner;
-  logic [63:0] write_word;
+  // Bits 31:25 of each half are written as zero and have no register.
+  logic [24:0]      partner;
+  logic [1:0][24:0] write_pair;
+  logic [1:0][24:0] write_halves;
 
   assign partner = s3_merge ? first_half[s3_kind] : s3_other;
-  assign write_word = s3_half ? {7'b0, result, 7'b0, partner}
-                              : {7'b0, partner, 7'b0, result};
+  assign write_pair = s3_half ? {result, partner} : {partner, result};
 
   logic write_clk;
 
@@ -678,11 +672,13 @@ module filter_lane #(
 
   always_ff @(posedge write_clk) begin
     if (rst) begin
-      bank_write_data <= PRIOR_WORD;
+      write_halves <= {PRIOR, PRIOR};
     end else if (write_issue) begin
-      bank_write_data <= write_word;
+      write_halves <= write_pair;
     end
   end
+
+  assign bank_write_data = {7'b0, write_halves[1], 7'b0, write_halves[0]};
 
   // Measure ancilla latency
   logic [7:0] result_latency;
@@ -690,7 +686,7 @@ module filter_lane #(
   logic       first_half_included;
   logic [7:0] sample;
 
-  assign result_latency = s3_age >= 8'd254 ? 8'hFF : s3_age + 8'd2;
+  assign result_latency = result_age >= 8'd254 ? 8'hFF : result_age + 8'd2;
   assign first_half_latency = first_half_age >= 8'd254 ? 8'hFF : first_half_age + 8'd2;
   assign first_half_included = !s3_kind && s3_half && s3_merge && !first_half_reported;
   assign sample = first_half_included && first_half_latency > result_latency ? first_half_latency : result_latency;
@@ -751,11 +747,9 @@ module filter_lane #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      flag_valid <= 1'b0;
       update_valid <= 1'b0;
       latency_valid <= 1'b0;
     end else begin
-      flag_valid <= s3_valid;
       update_valid <= s3_valid;
       latency_valid <= write_issue && !s3_kind;
     end
@@ -765,10 +759,13 @@ module filter_lane #(
     flag_data <= s3_kind;
     flag_index <= s3_index;
     flag_slot <= s3_slot;
-    flag_value <= flag;
     update_result <= result;
     latency <= sample;
   end
+
+  // Report the flag from the update's registers
+  assign flag_valid = update_valid;
+  assign flag_value = update_result[24];
 
   // Bank access and latency checks
 

@@ -144,7 +144,7 @@ module halley_dec #(
   logic [LANES-1:0][7:0]  op_llr;
   logic [LANES-1:0][6:0]  op_index;
   logic [LANES-1:0][1:0]  op_slot;
-  logic [LANES-1:0][7:0]  op_age;
+  logic [7:0]             result_age;
   logic [2:0][79:0]       slot_flips;
   logic                   open_valid;
   logic [1:0]             open_slot;
@@ -193,7 +193,7 @@ module halley_dec #(
     .op_llr              (op_llr),
     .op_index            (op_index),
     .op_slot             (op_slot),
-    .op_age              (op_age),
+    .result_age          (result_age),
     .slot_flips          (slot_flips),
     .open_valid          (open_valid),
     .open_slot           (open_slot),
@@ -259,7 +259,7 @@ module halley_dec #(
       .op_llr            (op_llr[k]),
       .op_index          (op_index[k]),
       .op_slot           (op_slot[k]),
-      .op_age            (op_age[k]),
+      .result_age        (result_age),
       .ancilla_ready     (lane_ancilla_ready[k]),
       .data_ready        (lane_data_ready[k]),
       .resync_valid      (resync_valid),

@@ -54,6 +54,7 @@ module match_loader (
   load_t state;
 
   // Request the 17 history words in round order
+  logic [7:2] patch_base_high;
   logic [7:0] patch_base;
   logic [4:0] request_slot;
   logic [4:0] requests;
@@ -69,13 +70,13 @@ module match_loader (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      patch_base <= 8'd0;
+      patch_base_high <= 6'd0;
       request_slot <= 5'd0;
       hist_read_address <= 8'd0;
       requests <= 5'd0;
       outstanding <= 1'b0;
     end else if (start) begin
-      patch_base <= {start_patch, 4'd0} + {2'd0, start_patch, 2'd0} + {4'd0, start_patch};
+      patch_base_high <= 6'({start_patch, 2'd0} + {2'd0, start_patch} + {4'd0, start_patch[3:2]});
       request_slot <= first_slot;
       hist_read_address <= {start_patch, 4'd0} + {2'd0, start_patch, 2'd0} + {4'd0, start_patch} + {3'd0, first_slot};
       requests <= 5'd0;
@@ -112,6 +113,9 @@ module match_loader (
   end
 
   assign done_dropped = lost;
+
+  // Take the patch base's low bits from the patch, since 21 p and p end in the same two bits
+  assign patch_base = {patch_base_high, patch[1:0]};
 
   // Hold one returned word until the rows take it
   logic [240:0] buffer;

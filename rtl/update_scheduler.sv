@@ -28,7 +28,7 @@ module update_scheduler #(
   output logic [LANES-1:0][7:0]  op_llr,
   output logic [LANES-1:0][6:0]  op_index,
   output logic [LANES-1:0][1:0]  op_slot,
-  output logic [LANES-1:0][7:0]  op_age,
+  output logic [7:0]             result_age,
   output logic [2:0][79:0]       slot_flips,
 
   output logic                   open_valid,
@@ -62,6 +62,10 @@ module update_scheduler #(
 
   function automatic logic [1:0] next_slot(logic [1:0] slot);
     return slot == 2'd2 ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  function automatic logic [7:0] saturate_increment(logic [7:0] value);
+    return value == 8'hFF ? value : value + 8'd1;
   endfunction
 
   // Slot field reads
@@ -561,8 +565,19 @@ module update_scheduler #(
       op_llr[lane] <= head_data[16 * target_ancilla[lane] + 8 +: 8];
       op_index[lane] <= target_busy[lane] ? {head_index, target_ancilla[lane]} : data_qubit[lane];
       op_slot[lane] <= target_busy[lane] ? beat_slot : data_slot[lane];
-      op_age[lane] <= head_age == 8'hFF ? head_age : head_age + 8'd1;
     end
+  end
+
+  // Age the beat through the lane register and the lanes' three stages, which every lane shares
+  logic [7:0] op_age;
+  logic [7:0] s1_age;
+  logic [7:0] s2_age;
+
+  always_ff @(posedge clk) begin
+    op_age <= saturate_increment(head_age);
+    s1_age <= saturate_increment(op_age);
+    s2_age <= saturate_increment(s1_age);
+    result_age <= saturate_increment(s2_age);
   end
 
   // Report slot events
