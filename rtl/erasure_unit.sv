@@ -105,7 +105,7 @@ module erasure_unit #(
     always_ff @(posedge word_clk) begin
       if (rst) begin
         stored <= '0;
-      end else if (load) begin
+      end else begin
         stored <= (clear ? '0 : stored) | set_bits;
       end
     end

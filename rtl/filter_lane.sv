@@ -213,7 +213,7 @@ module filter_lane #(
           if (take_push) begin
             word <= {bank_read_data[56:32], bank_read_data[24:0]};
             address <= return_address;
-          end else if (take_shift) begin
+          end else begin
             word <= buffer_word[kind][entry + 1];
             address <= buffer_address[kind][entry + 1];
           end
@@ -222,10 +222,8 @@ module filter_lane #(
         assign take_shift = 1'b0;
 
         always_ff @(posedge entry_clk) begin
-          if (take_push) begin
-            word <= {bank_read_data[56:32], bank_read_data[24:0]};
-            address <= return_address;
-          end
+          word <= {bank_read_data[56:32], bank_read_data[24:0]};
+          address <= return_address;
         end
       end
 
@@ -627,9 +625,7 @@ module filter_lane #(
     );
 
     always_ff @(posedge half_clk) begin
-      if (load) begin
-        stored <= result;
-      end
+      stored <= result;
     end
 
     assign first_half[kind] = stored;
@@ -673,7 +669,7 @@ module filter_lane #(
   always_ff @(posedge write_clk) begin
     if (rst) begin
       write_halves <= {PRIOR, PRIOR};
-    end else if (write_issue) begin
+    end else begin
       write_halves <= write_pair;
     end
   end

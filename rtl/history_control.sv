@@ -117,10 +117,8 @@ module history_control (
   );
 
   always_ff @(posedge request_clk) begin
-    if (previous_grant) begin
-      previous_pending_tag <= previous_tag;
-      previous_pending_address <= slot_address(previous_patch, request_slot);
-    end
+    previous_pending_tag <= previous_tag;
+    previous_pending_address <= slot_address(previous_patch, request_slot);
   end
 
   // Write job
@@ -218,9 +216,7 @@ module history_control (
   );
 
   always_ff @(posedge data_clk) begin
-    if (read_valid) begin
-      hist_read_data <= bank_read_data;
-    end
+    hist_read_data <= bank_read_data;
   end
 
   assign hist_read_valid = data_valid && data_source == SOURCE_LOADER;
@@ -252,7 +248,7 @@ module history_control (
     end else if (job_load) begin
       job_word <= {!stage_invalid, stage_word};
       job_patch <= stage_patch;
-    end else if (carried_load) begin
+    end else begin
       job_word <= {162'b0, hist_read_data[79:0]};
     end
   end

@@ -61,12 +61,10 @@ module readout_ingress (
   );
 
   always_ff @(posedge pin_clk) begin
-    if (ro_ready) begin
-      pin_valid <= ro_valid;
-      pin_data <= ro_data;
-      pin_patch <= ro_patch;
-      pin_last <= ro_last;
-    end
+    pin_valid <= ro_valid;
+    pin_data <= ro_data;
+    pin_patch <= ro_patch;
+    pin_last <= ro_last;
   end
 
   // Track the pin beat, which counts as handled until the first load after reset
@@ -202,11 +200,9 @@ module readout_ingress (
   );
 
   always_ff @(posedge skid_clk) begin
-    if (skid_load) begin
-      skid_patch <= pin_patch;
-      skid_beat <= expected_beat;
-      skid_data <= pin_data;
-    end
+    skid_patch <= pin_patch;
+    skid_beat <= expected_beat;
+    skid_data <= pin_data;
   end
 
   always_ff @(posedge clk) begin

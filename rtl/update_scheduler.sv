@@ -524,7 +524,7 @@ module update_scheduler #(
     always_ff @(posedge flips_clk) begin
       if (rst) begin
         flips <= '0;
-      end else if (load) begin
+      end else begin
         flips <= (clear ? '0 : flips) ^ beat_bits ^ (previous_hit ? previous_syndrome : '0);
       end
     end
