@@ -58,7 +58,7 @@ module correction_egress (
   // Beats set only their low 81 bits, so the pins above them are tied low.
   logic        out_clk;
   logic        skid_clk;
-  logic [80:0] pin_data;
+  logic [80:0] pin_data_n;
 
   clock_gate u_out_gate (
     .clk         (clk),
@@ -78,18 +78,18 @@ module correction_egress (
 
   always_ff @(posedge out_clk) begin
     if (rst) begin
-      pin_data <= '0;
+      pin_data_n <= '1;
       corr_last <= 1'b0;
     end else if (skid_valid) begin
-      pin_data <= skid_data;
+      pin_data_n <= ~skid_data;
       corr_last <= skid_last;
     end else begin
-      pin_data <= beat_data[80:0];
+      pin_data_n <= ~beat_data[80:0];
       corr_last <= beat_last;
     end
   end
 
-  assign corr_data = {47'd0, pin_data};
+  assign corr_data = {47'd0, ~pin_data_n};
 
   always_ff @(posedge skid_clk) begin
     skid_data <= beat_data[80:0];

@@ -149,7 +149,7 @@ module filter_lane #(
   logic [7:0] read_tag_address;
   logic       return_valid;
   logic       return_kind;
-  logic [7:0] return_address;
+  logic [7:0] return_address_n;
 
   // Refetch after a patch jump
   logic       flush;
@@ -212,7 +212,7 @@ module filter_lane #(
         always_ff @(posedge entry_clk) begin
           if (take_push) begin
             word <= {bank_read_data[56:32], bank_read_data[24:0]};
-            address <= return_address;
+            address <= ~return_address_n;
           end else begin
             word <= buffer_word[kind][entry + 1];
             address <= buffer_address[kind][entry + 1];
@@ -223,7 +223,7 @@ module filter_lane #(
 
         always_ff @(posedge entry_clk) begin
           word <= {bank_read_data[56:32], bank_read_data[24:0]};
-          address <= return_address;
+          address <= ~return_address_n;
         end
       end
 
@@ -357,10 +357,10 @@ module filter_lane #(
   logic              s2_close;
   logic              s2_merge;
   logic              s2_pair_pending;
-  logic [6:0]        s2_index;
-  logic [1:0]        s2_slot;
-  logic [7:0]        s2_address;
-  logic [24:0]       s2_other;
+  logic [6:0]        s2_index_n;
+  logic [1:0]        s2_slot_n;
+  logic [7:0]        s2_address_n;
+  logic [24:0]       s2_other_n;
   logic [1:0][12:0]  s2_low;
   logic [1:0][5:0]   s2_subtrahend;
   logic [1:0][11:0]  s2_evidence;
@@ -496,16 +496,18 @@ module filter_lane #(
     end
   end
 
+  // The kit's flops have only an inverted output. Copies through stage 2 are held inverted,
+  // so that the flops on either side feed each other without an inverter.
   always_ff @(posedge clk) begin
     s2_kind <= s1_kind;
     s2_half <= s1_half;
     s2_close <= s1_close;
     s2_merge <= s1_merge;
     s2_pair_pending <= s1_pair_pending && !(entry_second_ancilla && entry_address == s1_address);
-    s2_index <= s1_index;
-    s2_slot <= s1_slot;
-    s2_address <= s1_address;
-    s2_other <= s1_other;
+    s2_index_n <= ~s1_index;
+    s2_slot_n <= ~s1_slot;
+    s2_address_n <= ~s1_address;
+    s2_other_n <= ~s1_other;
     s2_low <= madd_low;
     s2_subtrahend <= madd_subtrahend;
     s2_evidence <= evidence;
@@ -561,11 +563,11 @@ module filter_lane #(
     s3_half <= s2_half;
     s3_close <= s2_close;
     s3_merge <= s2_merge;
-    s3_pair_pending <= s2_pair_pending && !(entry_second_ancilla && entry_address == s2_address);
-    s3_index <= s2_index;
-    s3_slot <= s2_slot;
-    s3_address <= s2_address;
-    s3_other <= s2_other;
+    s3_pair_pending <= s2_pair_pending && !(entry_second_ancilla && entry_address == ~s2_address_n);
+    s3_index <= ~s2_index_n;
+    s3_slot <= ~s2_slot_n;
+    s3_address <= ~s2_address_n;
+    s3_other <= ~s2_other_n;
     s3_cost <= posterior_cost;
   end
 
@@ -651,7 +653,7 @@ module filter_lane #(
   // Bits 31:25 of each half are written as zero and have no register.
   logic [24:0]      partner;
   logic [1:0][24:0] write_pair;
-  logic [1:0][24:0] write_halves;
+  logic [1:0][24:0] write_halves_n;
 
   assign partner = s3_merge ? first_half[s3_kind] : s3_other;
   assign write_pair = s3_half ? {result, partner} : {partner, result};
@@ -668,13 +670,13 @@ module filter_lane #(
 
   always_ff @(posedge write_clk) begin
     if (rst) begin
-      write_halves <= {PRIOR, PRIOR};
+      write_halves_n <= ~{PRIOR, PRIOR};
     end else begin
-      write_halves <= write_pair;
+      write_halves_n <= ~write_pair;
     end
   end
 
-  assign bank_write_data = {7'b0, write_halves[1], 7'b0, write_halves[0]};
+  assign bank_write_data = {7'b0, ~write_halves_n[1], 7'b0, ~write_halves_n[0]};
 
   // Measure ancilla latency
   logic [7:0] result_latency;
@@ -696,7 +698,7 @@ module filter_lane #(
     if (s1_valid && !s1_kind && s1_address == {1'b0, fetch_index[0]}) begin
       hazard = 1'b1;
     end
-    if (s2_valid && !s2_kind && s2_address == {1'b0, fetch_index[0]}) begin
+    if (s2_valid && !s2_kind && ~s2_address_n == {1'b0, fetch_index[0]}) begin
       hazard = 1'b1;
     end
     if (s3_valid && !s3_kind && s3_address == {1'b0, fetch_index[0]}) begin
@@ -736,7 +738,7 @@ module filter_lane #(
     read_tag_kind <= read_kind;
     read_tag_address <= read_address;
     return_kind <= read_tag_kind;
-    return_address <= read_tag_address;
+    return_address_n <= ~read_tag_address;
   end
 
   // Report results

@@ -129,7 +129,7 @@ module history_control (
   logic         job_addressed;
   logic [7:0]   job_address;
   logic [7:0]   job_previous_address;
-  logic [241:0] job_word;
+  logic [241:0] job_word_n;
 
 
   assign write_now = init_done && job_valid && job_addressed && job_ready;
@@ -163,7 +163,7 @@ module history_control (
     end
   end
 
-  assign bank_write_data = {14'b0, job_word};
+  assign bank_write_data = {14'b0, ~job_word_n};
 
   sram_256x256 u_hist_bank (
     .clk        (clk),
@@ -243,13 +243,13 @@ module history_control (
 
   always_ff @(posedge job_clk) begin
     if (rst) begin
-      job_word <= '0;
+      job_word_n <= '1;
       job_patch <= '0;
     end else if (job_load) begin
-      job_word <= {!stage_invalid, stage_word};
+      job_word_n <= ~{!stage_invalid, stage_word};
       job_patch <= stage_patch;
     end else begin
-      job_word <= {162'b0, hist_read_data[79:0]};
+      job_word_n <= ~{162'b0, hist_read_data[79:0]};
     end
   end
 

@@ -118,6 +118,7 @@ module match_loader (
   assign patch_base = {patch_base_high, patch[1:0]};
 
   // Hold one returned word until the rows take it
+  logic [240:0] buffer_n;
   logic [240:0] buffer;
   logic [4:0]   words_taken;
 
@@ -142,8 +143,10 @@ module match_loader (
   );
 
   always_ff @(posedge buffer_clk) begin
-    buffer <= hist_read_data[240:0];
+    buffer_n <= ~hist_read_data[240:0];
   end
+
+  assign buffer = ~buffer_n;
 
   // Work through a row: defects and node words, then erased edges
   logic [79:0]  previous_syndrome;
