@@ -300,24 +300,32 @@ module history_control (
     end
   end
 
-  logic count_clk;
+  // Keep each patch's slot and round behind a gate of its own
+  for (genvar patch = 0; patch < 12; patch++) begin : gen_patch
+    logic        count_clk;
+    logic [4:0]  slot;
+    logic [15:0] round;
 
-  clock_gate u_count_clock_gate (
-    .clk         (clk),
-    .enable      (write_now),
-    .force_on    (rst),
-    .test_enable (scan_en),
-    .gated_clk   (count_clk)
-  );
+    clock_gate u_count_clock_gate (
+      .clk         (clk),
+      .enable      (write_now && job_patch == 4'(patch)),
+      .force_on    (rst),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
 
-  always_ff @(posedge count_clk) begin
-    if (rst) begin
-      patch_slot <= '0;
-      patch_round <= '0;
-    end else if (write_now) begin
-      patch_slot[job_patch] <= close_slot == LAST_SLOT ? '0 : close_slot + 5'd1;
-      patch_round[job_patch] <= close_round + 16'd1;
+    always_ff @(posedge count_clk) begin
+      if (rst) begin
+        slot <= '0;
+        round <= '0;
+      end else begin
+        slot <= close_slot == LAST_SLOT ? '0 : close_slot + 5'd1;
+        round <= close_round + 16'd1;
+      end
     end
+
+    assign patch_slot[patch] = slot;
+    assign patch_round[patch] = round;
   end
 
 endmodule

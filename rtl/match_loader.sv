@@ -406,7 +406,23 @@ module match_loader (
   end
 
   // Take a word: its defects against the previous round, and its flags
+  logic word_clk;
   logic row_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (take_word),
+    .force_on    (rst),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  // List a time edge flagged at both ends once, under its lower row, so keep the previous row's flags
+  always_ff @(posedge word_clk) begin
+    previous_syndrome <= buffer[79:0];
+    row_flags <= (words_taken == 5'd0) ? 80'd0 : buffer[240:161];
+    previous_flags <= row_flags;
+  end
 
   clock_gate u_row_gate (
     .clk         (clk),
@@ -418,7 +434,6 @@ module match_loader (
 
   always_ff @(posedge row_clk) begin
     if (take_word) begin
-      previous_syndrome <= buffer[79:0];
       if (words_taken == 5'd1) begin
         defects_left <= buffer[79:0] ^ previous_syndrome ^ carry;
       end else begin
@@ -431,13 +446,10 @@ module match_loader (
     end
   end
 
-  // List a time edge flagged at both ends once, under its lower row, so keep the previous row's flags
   always_ff @(posedge row_clk) begin
     if (take_word) begin
       data_flags <= (words_taken == 5'd0) ? 81'd0 : buffer[160:80];
       ancilla_flags <= (words_taken == 5'd0) ? 80'd0 : buffer[240:161];
-      row_flags <= (words_taken == 5'd0) ? 80'd0 : buffer[240:161];
-      previous_flags <= row_flags;
       edge_second <= 1'b0;
     end else if (list_edge) begin
       edge_second <= !edge_last;
@@ -491,25 +503,39 @@ module match_loader (
     end
   end
 
-  logic list_clk;
+  // Fill the list words, one gated entry each
+  for (genvar i = 0; i < 8; i++) begin : gen_list_entry
+    logic        defect_clk;
+    logic        edge_clk;
+    logic [10:0] defect_entry;
+    logic [13:0] edge_list_entry;
 
-  clock_gate u_list_gate (
-    .clk         (clk),
-    .enable      (list_defect || list_edge),
-    .force_on    (rst),
-    .test_enable (scan_en),
-    .gated_clk   (list_clk)
-  );
+    clock_gate u_defect_gate (
+      .clk         (clk),
+      .enable      (list_defect && defect_count != 7'd64 && defect_count[2:0] == 3'(i)),
+      .force_on    (rst),
+      .test_enable (scan_en),
+      .gated_clk   (defect_clk)
+    );
 
-  always_ff @(posedge list_clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (list_defect && defect_count != 7'd64 && defect_count[2:0] == 3'(i)) begin
-        defect_buffer[11 * i +: 11] <= {row, node_word, defect_position};
-      end
-      if (list_edge && edge_count != 6'd32 && edge_count[2:0] == 3'(i)) begin
-        edge_buffer[14 * i +: 14] <= edge_entry;
-      end
+    clock_gate u_edge_gate (
+      .clk         (clk),
+      .enable      (list_edge && edge_count != 6'd32 && edge_count[2:0] == 3'(i)),
+      .force_on    (rst),
+      .test_enable (scan_en),
+      .gated_clk   (edge_clk)
+    );
+
+    always_ff @(posedge defect_clk) begin
+      defect_entry <= {row, node_word, defect_position};
     end
+
+    always_ff @(posedge edge_clk) begin
+      edge_list_entry <= edge_entry;
+    end
+
+    assign defect_buffer[11 * i +: 11] = defect_entry;
+    assign edge_buffer[14 * i +: 14] = edge_list_entry;
   end
 
   assign busy = state != LOAD_IDLE;
