@@ -192,8 +192,8 @@ module filter_lane #(
       logic        take_shift;
       logic        load;
       logic        entry_clk;
-      logic [49:0] word;
-      logic [7:0]  address;
+      logic [49:0] next_word;
+      logic [7:0]  next_address;
 
       assign take_push = push[kind] && push_entry == 2'(entry);
       assign load = take_push || take_shift;
@@ -208,27 +208,39 @@ module filter_lane #(
 
       if (entry + 1 < ENTRIES) begin : gen_shift
         assign take_shift = pop[kind] && 2'(entry + 1) < buffer_count[kind];
-
-        always_ff @(posedge entry_clk) begin
-          if (take_push) begin
-            word <= {bank_read_data[56:32], bank_read_data[24:0]};
-            address <= ~return_address_n;
-          end else begin
-            word <= buffer_word[kind][entry + 1];
-            address <= buffer_address[kind][entry + 1];
-          end
-        end
+        assign next_word = take_push ? {bank_read_data[56:32], bank_read_data[24:0]} : buffer_word[kind][entry + 1];
+        assign next_address = take_push ? ~return_address_n : buffer_address[kind][entry + 1];
       end else begin : gen_last
         assign take_shift = 1'b0;
-
-        always_ff @(posedge entry_clk) begin
-          word <= {bank_read_data[56:32], bank_read_data[24:0]};
-          address <= ~return_address_n;
-        end
+        assign next_word = {bank_read_data[56:32], bank_read_data[24:0]};
+        assign next_address = ~return_address_n;
       end
 
-      assign buffer_word[kind][entry] = word;
-      assign buffer_address[kind][entry] = address;
+      // Hold entries 0 and 2 inverted, so that every shift and the read of entry 0 take a flop's
+      // inverted output as it is
+      if (entry % 2 == 0) begin : gen_inverted
+        logic [49:0] word_n;
+        logic [7:0]  address_n;
+
+        always_ff @(posedge entry_clk) begin
+          word_n <= ~next_word;
+          address_n <= ~next_address;
+        end
+
+        assign buffer_word[kind][entry] = ~word_n;
+        assign buffer_address[kind][entry] = ~address_n;
+      end else begin : gen_plain
+        logic [49:0] word;
+        logic [7:0]  address;
+
+        always_ff @(posedge entry_clk) begin
+          word <= next_word;
+          address <= next_address;
+        end
+
+        assign buffer_word[kind][entry] = word;
+        assign buffer_address[kind][entry] = address;
+      end
     end
   end
 
@@ -690,6 +702,7 @@ module filter_lane #(
   assign sample = first_half_included && first_half_latency > result_latency ? first_half_latency : result_latency;
 
   // Arbitrate the bank
+  logic [7:0] bank_address_n;
   logic       hazard;
   logic [7:0] read_address;
 
@@ -716,23 +729,25 @@ module filter_lane #(
     if (rst) begin
       bank_enable <= 1'b0;
       bank_write <= 1'b0;
-      bank_address <= '0;
+      bank_address_n <= '1;
       read_tag_valid <= 1'b0;
       return_valid <= 1'b0;
     end else begin
       bank_enable <= init_active || write_issue || read_issue;
       bank_write <= init_active || write_issue;
       if (init_active) begin
-        bank_address <= init_count;
+        bank_address_n <= ~init_count;
       end else if (write_issue) begin
-        bank_address <= s3_address;
+        bank_address_n <= ~s3_address;
       end else begin
-        bank_address <= read_address;
+        bank_address_n <= ~read_address;
       end
       read_tag_valid <= read_issue;
       return_valid <= read_tag_valid && !(flush && !read_tag_kind);
     end
   end
+
+  assign bank_address = ~bank_address_n;
 
   always_ff @(posedge clk) begin
     read_tag_kind <= read_kind;
@@ -742,6 +757,8 @@ module filter_lane #(
   end
 
   // Report results
+  logic [6:0] flag_index_n;
+  logic [1:0] flag_slot_n;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -755,8 +772,8 @@ module filter_lane #(
 
   always_ff @(posedge clk) begin
     flag_data <= s3_kind;
-    flag_index <= s3_index;
-    flag_slot <= s3_slot;
+    flag_index_n <= ~s3_index;
+    flag_slot_n <= ~s3_slot;
     update_result <= result;
     latency <= sample;
   end
@@ -764,6 +781,8 @@ module filter_lane #(
   // Report the flag from the update's registers
   assign flag_valid = update_valid;
   assign flag_value = update_result[24];
+  assign flag_index = ~flag_index_n;
+  assign flag_slot = ~flag_slot_n;
 
   // Bank access and latency checks
 

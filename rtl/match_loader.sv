@@ -157,7 +157,7 @@ module match_loader (
   logic [3:0]   node_word;
   logic [63:0]  slot_records;
   logic [79:0]  row_flags;
-  logic [79:0]  previous_flags;
+  logic [79:0]  previous_flags_n;
   logic         edge_second;
   logic [6:0]   defect_count;
   logic [5:0]   edge_count;
@@ -256,7 +256,7 @@ module match_loader (
         edge_entry = {row, z_check, 1'b0, z_code};
       end
       edge_last = edge_second;
-    end else if (row != 4'd0 && !edge_second && !previous_flags[ancilla]) begin
+    end else if (row != 4'd0 && !edge_second && previous_flags_n[ancilla]) begin
       edge_entry = {row, ancilla, 3'd4};
       edge_last = 1'b0;
     end else begin
@@ -417,11 +417,12 @@ module match_loader (
     .gated_clk   (word_clk)
   );
 
-  // List a time edge flagged at both ends once, under its lower row, so keep the previous row's flags
+  // List a time edge flagged at both ends once, under its lower row, so keep the previous row's flags,
+  // inverted as the edge choice reads them
   always_ff @(posedge word_clk) begin
     previous_syndrome <= buffer[79:0];
     row_flags <= (words_taken == 5'd0) ? 80'd0 : buffer[240:161];
-    previous_flags <= row_flags;
+    previous_flags_n <= ~row_flags;
   end
 
   clock_gate u_row_gate (

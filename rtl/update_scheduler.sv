@@ -497,7 +497,7 @@ module update_scheduler #(
     logic        load;
     logic        flips_clk;
     logic [79:0] beat_bits;
-    logic [79:0] flips;
+    logic [79:0] flips_n;
 
     assign clear = allocate && allocate_pointer == 2'(slot);
     assign beat_hit = take_beat && beat_slot == 2'(slot);
@@ -521,11 +521,12 @@ module update_scheduler #(
       .gated_clk   (flips_clk)
     );
 
+    // Hold the flips inverted, as the lanes' check selects take them without inverters
     always_ff @(posedge flips_clk) begin
       if (rst) begin
-        flips <= '0;
+        flips_n <= '1;
       end else begin
-        flips <= (clear ? '0 : flips) ^ beat_bits ^ (previous_hit ? previous_syndrome : '0);
+        flips_n <= ~((clear ? '0 : ~flips_n) ^ beat_bits ^ (previous_hit ? previous_syndrome : '0));
       end
     end
 
@@ -542,7 +543,7 @@ module update_scheduler #(
     assign slot_patch[slot] = patch;
     assign slot_round[slot] = round;
 
-    assign slot_flips[slot] = flips;
+    assign slot_flips[slot] = ~flips_n;
   end
 
   // Load the lane registers
