@@ -849,6 +849,103 @@ Signal                            Meaning
 ``window_wait_valid``,            each with a ``[15:0]`` figure
 ================================  ==========================================
 
+Area recovery
+-------------
+
+Release 1.1 recovers area in the RTL of every unit but the engine's
+sequencer and member table. The function, the outline and every target are
+those of release 1.0, whose synthesized netlist holds 89,483 standard cells
+and routes to 103,363, over the specification's ceiling of 100,000. The
+cell profile of that netlist counts 11,395 inverters that stand behind a
+register's output, because the kit's flip-flops have only an inverted
+output and synthesis keeps each register's polarity so that the equivalence
+proof and the sign-off's RTL check can pair registers by name.
+
+Three rules lower the count, and new RTL should keep to them:
+
+* A register bit that is constant or equal to another register is not
+  written. A port bit that is always zero is tied low.
+* A bank behind a clock gate whose enable is its own load condition loads
+  on every gated edge, with no hold select. While the gate is forced open
+  in reset such a bank takes its input, so nothing may read it before its
+  next load. A bank that loads on only one of the conditions of a shared
+  gate gets a gate of its own.
+* Where a register copies another register, or drives SRAM or port pins,
+  or feeds logic that takes the inversion, it may hold the complement. It is
+  then named for what it holds (``word_n``) and read through ``~``. Such a
+  change is kept only where synthesis shows fewer cells.
+
+=====================  ==============================  ========================
+Unit                   Registers                       Change
+=====================  ==============================  ========================
+``correction_egress``  ``pin_data_n[80:0]``,           inverted pin register,
+                       ``skid_data[80:0]``             ``corr_data[127:81]``
+                                                       tied low
+``filter_lane``        ``write_halves_n``              50 bits, inverted, bits
+                                                       31:25 of each half tied
+                                                       low
+``filter_lane``        ``flag_valid``, ``flag_value``  read from
+                                                       ``update_valid`` and
+                                                       ``update_result[24]``
+``filter_lane``        ``s2_index_n``, ``s2_slot_n``,  inverted
+                       ``s2_address_n``,
+                       ``s2_other_n``,
+                       ``return_address_n``,
+                       ``bank_address_n``,
+                       ``flag_index_n``,
+                       ``flag_slot_n``
+``filter_lane``        prefetch ``word``, ``address``  entries 0 and 2 inverted
+                                                       (``word_n``,
+                                                       ``address_n``)
+``update_scheduler``   ``op_age``, ``s1_age``,         one copy for every lane
+                       ``s2_age``, ``result_age``      in place of one a lane
+``update_scheduler``   ``flips_n``                     inverted
+``erasure_unit``       ``settle``                      two bits a slot
+``history_control``    ``job_word_n``                  inverted
+``history_control``    ``gen_patch[p].slot``,          a gate a patch
+                       ``gen_patch[p].round``
+``match_loader``       ``patch_base_high``             low two bits taken from
+                                                       ``patch``
+``match_loader``       ``buffer_n``,                   inverted
+                       ``previous_flags_n``
+``match_loader``       ``previous_syndrome``,          a gate of their own
+                       ``row_flags``,
+                       ``previous_flags_n``
+``match_loader``       ``defect_entry``,               a gate an entry
+                       ``edge_list_entry``
+=====================  ==============================  ========================
+
+Every gated bank of the lanes, the erasure unit, the history, the
+scheduler's flip words and the ingress loads on every gated edge.
+
+Once the egress no longer read bits 127:81 of ``beat_data``, the
+sequencer's 47 registers behind them were left unread and went as well.
+
+The figures below are standard cells of ``make synth`` at each step, with
+the flow's own settings, and the inverters that stand behind a register's
+output. The seed of synthesis alone moves a total by up to 2%, so each
+polarity change was also compared at three seeds.
+
+=============================================  ========  =========  =========
+Step                                           Cells     Registers  Inverters
+=============================================  ========  =========  =========
+Release 1.0 (run 48)                           89,483    20,050     11,395
+Constant and duplicated bits removed           88,738    19,744     10,771
+Gated banks load on every gated edge           85,621    19,744     10,343
+Copies and pin registers held inverted         84,701    19,744     9,841
+Single-condition banks gated on their own      83,357    19,744     8,637
+Prefetch entries, flips and reports inverted   82,707    19,744     7,742
+=============================================  ========  =========  =========
+
+After the scan swap the release 1.1 netlist fills 65.5% of the fixed
+outline at sizing (the floorplan stage of ``make ci-flow``), against 67.1%
+for release 1.0. Placement holds 93,684 standard cells against 98,201, and
+the layout flow through detailed routing (``make route``) ends with 97,846,
+with setup and hold met by the flow's estimate before extraction. The sequencer and the
+member table still hold constant and equal registers (the member table's
+``first_table_check`` and ``second_table_check`` copies, among others),
+which this release leaves as they are.
+
 Floorplan
 ---------
 
