@@ -109,11 +109,13 @@ module match_members (
   output logic [6:0]   first_index,
   output logic [3:0]   first_row,
   output logic [6:0]   first_check,
+  output logic [27:0]  first_table_check,
   output logic [5:0]   first_settled,
   output logic         second_found,
   output logic [6:0]   second_index,
   output logic [3:0]   second_row,
   output logic [6:0]   second_check,
+  output logic [27:0]  second_table_check,
   output logic [5:0]   second_settled,
 
   // Next defect with a tree edge to peel, registered with its parent
@@ -615,6 +617,8 @@ module match_members (
   end
 
   // Clear the candidates with the table, since those of the window before would otherwise stand for a cycle
+  // Each candidate's check is registered once more for each of the sequencer's four edge tables, which would
+  // otherwise load one register with all four. The copies are equal by design and split the load.
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       first_found <= 1'b0;
@@ -626,9 +630,11 @@ module match_members (
     first_from_present <= !visit_choice.any;
     first_index <= first_next.index;
     {first_row, first_check} <= first_next.node;
+    first_table_check <= {4{first_next.node[6:0]}};
     first_settled <= first_next.settled;
     second_index <= visit_choice.second.index;
     {second_row, second_check} <= visit_choice.second.node;
+    second_table_check <= {4{visit_choice.second.node[6:0]}};
     second_settled <= visit_choice.second.settled;
   end
 

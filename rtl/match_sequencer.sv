@@ -260,11 +260,13 @@ module match_sequencer (
   logic [6:0]   first_index;
   logic [3:0]   first_row_node;
   logic [6:0]   first_check;
+  logic [27:0]  first_table_check;
   logic [5:0]   first_settled;
   logic         second_found;
   logic [6:0]   second_index;
   logic [3:0]   second_row_node;
   logic [6:0]   second_check;
+  logic [27:0]  second_table_check;
   logic [5:0]   second_settled;
   logic [63:0]  peel_taken;
   logic         next_found_peel;
@@ -376,11 +378,13 @@ module match_sequencer (
     .first_index      (first_index),
     .first_row        (first_row_node),
     .first_check      (first_check),
+    .first_table_check (first_table_check),
     .first_settled    (first_settled),
     .second_found     (second_found),
     .second_index     (second_index),
     .second_row       (second_row_node),
     .second_check     (second_check),
+    .second_table_check (second_table_check),
     .second_settled   (second_settled),
     .defects          (defects),
     .peel_taken       (peel_taken),
@@ -985,7 +989,7 @@ module match_sequencer (
 
     /* verilator lint_off PINCONNECTEMPTY */
     match_edge_table u_first_table (
-      .check       (first_check),
+      .check       (first_table_check[7 * c +: 7]),
       .code        (2'(c)),
       .exists      (),
       .qubit       (first_qubit),
@@ -995,7 +999,7 @@ module match_sequencer (
     );
 
     match_edge_table u_second_table (
-      .check       (second_check),
+      .check       (second_table_check[7 * c +: 7]),
       .code        (2'(c)),
       .exists      (),
       .qubit       (second_qubit),
