@@ -852,8 +852,7 @@ Signal                            Meaning
 Area recovery
 -------------
 
-Release 1.1 recovers area in the RTL of every unit but the engine's
-sequencer and member table. The function, the outline and every target are
+Release 1.1 recovers area in the RTL of every unit. The function, the outline and every target are
 those of release 1.0, whose synthesized netlist holds 89,483 standard cells
 and routes to 103,363, over the specification's ceiling of 100,000. The
 cell profile of that netlist counts 11,395 inverters that stand behind a
@@ -913,13 +912,20 @@ Unit                   Registers                       Change
                        ``previous_flags_n``
 ``match_loader``       ``defect_entry``,               a gate an entry
                        ``edge_list_entry``
+``match_sequencer``    ``beat_bits[80:0]``             in place of ``beat_data``,
+                                                       bits 127:81 zero
+``match_sequencer``    ``walk_carry_bound``            in place of
+                                                       ``walk_carry_kind``
+``match_sequencer``    ``grow_threshold``,             repeated sign bits
+                       ``peel_threshold``,             gone, ``defect_words``
+                       ``defect_words``,               and ``first_row`` a bit
+                       ``first_row``                   narrower
+``match_sequencer``    ``visit_reads``                 8 bits that follow from
+                                                       the lower time edge gone
 =====================  ==============================  ========================
 
 Every gated bank of the lanes, the erasure unit, the history, the
 scheduler's flip words and the ingress loads on every gated edge.
-
-Once the egress no longer read bits 127:81 of ``beat_data``, the
-sequencer's 47 registers behind them were left unread and went as well.
 
 The figures below are standard cells of ``make synth`` at each step, with
 the flow's own settings, and the inverters that stand behind a register's
@@ -935,16 +941,25 @@ Gated banks load on every gated edge           85,621    19,744     10,343
 Copies and pin registers held inverted         84,701    19,744     9,841
 Single-condition banks gated on their own      83,357    19,744     8,637
 Prefetch entries, flips and reports inverted   82,707    19,744     7,742
+Sequencer bits removed                         82,803    19,730     7,654
 =============================================  ========  =========  =========
 
+The last step removes 14 more register bits, and its count lies within the
+spread of the seed. The member table keeps the four copies of each
+candidate's check (``first_table_check``, ``second_table_check``), although
+they equal the check register. Each copy drives one of the sequencer's four
+edge tables, and without them the routed block held 6,349 cells more and
+global routing overflowed 835 gcell edges against 123
+(``runs/23_area_recovery.rst``).
+
 After the scan swap the release 1.1 netlist fills 65.5% of the fixed
-outline at sizing (the floorplan stage of ``make ci-flow``), against 67.1%
-for release 1.0. Placement holds 93,684 standard cells against 98,201, and
-the layout flow through detailed routing (``make route``) ends with 97,846,
-with setup and hold met by the flow's estimate before extraction. The sequencer and the
-member table still hold constant and equal registers (the member table's
-``first_table_check`` and ``second_table_check`` copies, among others),
-which this release leaves as they are.
+outline at sizing, against 67.1% for release 1.0. The register policy that
+keeps registers by name also keeps each register's polarity, so that the
+equivalence proof and the sign-off's RTL check pair the registers of the RTL
+and the netlist, and every polarity choice above is written in the RTL.
+Storing the member table's fields inverted was tried field by field and
+raised the count at most seeds, because the per-entry selects and the
+candidate finders read both polarities (``runs/23_area_recovery.rst``).
 
 Floorplan
 ---------
