@@ -109,6 +109,19 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
 53   run 51 again on four        final       39.9    0.0        7.5      318 / 0   0      24617 (70%)
      threads (control of run
      52)
+54   82,707-cell RTL of the      routing     20.1    0.0        15.0     187 / 0   0      24517 (69%)
+     area recovery, M8 every
+     21.6 um
+55   82,869-cell RTL, check      final       29.7    0.0        14.2     835 / 0   0      not kept
+     copies removed, M8 every
+     10 um
+56   run 55, M8 every 21.6 um    routing     30.8    0.0        15.0     744 / 0   0      not kept
+57   run 54, M8 every 10 um      routing     14.4    0.0        15.0     174 / 0   0      not kept
+58   run 55, M8 every 12.5 um    final       18.3    0.0        13.5     719 / 0   0      not kept
+59   run 55, M8 every 25 um      final       32.7    0.0        13.2     794 / 0   0      not kept
+60   82,803-cell RTL, check      final       30.7    0.0        9.4      123 / 0   0      24073 (68%)
+     copies kept, M8 every
+     10 um
 20L  run 20 after leakage        recovered   0.0     0.0        12.7     57 / 0    0      21125 (59%)
      recovery by Vt swap (ECO)
 39L  run 39 after leakage        recovered   10.0    0.0        12.1     172 / 0   0      24818 (70%)
@@ -125,6 +138,8 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
      recovery
 51L  run 51 after leakage        recovered   10.0    0.0        14.0     318 / 0   0      24617 (70%)
      recovery (release 1.0)
+60L  run 60 after leakage        recovered   10.0    0.0        10.2     123 / 0   0      24073 (68%)
+     recovery
 ===  ==========================  ==========  ======  =========  =======  ========  =====  ===============
 
 The records:
@@ -187,6 +202,10 @@ The records:
   but 1.35% on VSS at the bump sites, the M8 strap pair under every bump row
   that took the drops to 1.74% and 1.03%, and the timing of the rebuilt
   layout.
+- ``23_area_recovery.rst``: release 1.1's area recovery, runs 54 to 60 and
+  60L: synthesis at each step of the RTL, the member table's fields that stay
+  in their polarity, the check copies that the routed count needs, the M8
+  pitch and its effect on placement, and run 60 by layout step.
 - ``signoff.csv``: the main figures of the last whole sign-off runs
   (``halley_dec`` and ``halley_dec-leakage``), written by ``signoff run
   --record``; the sign-off's record check compares later runs with it.
