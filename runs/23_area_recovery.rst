@@ -45,6 +45,16 @@ inverted shared buses as a select of the true buses followed by an inverter
 at each register, and the candidate finders read both polarities of
 ``node``. No member-table field is stored inverted.
 
+A member table without the judged member's own read port was also tried:
+the judged member's six fields are then held in registers beside the table,
+read through the far end's port in the step after a visit starts, and kept
+up to date by the relabel and the walk's writes. A prototype passed the
+testbench with the same figures, and over six seeds of synthesis it lowered
+the area by 119 um2 on average and the count at four seeds (607 cells at the
+median), while two seeds gave 435 and 1,868 cells more. The gain lies within
+the spread of the seed, and the change would alter the table's structure,
+which needs a review of its specification first, so it was not taken.
+
 Layout runs
 -----------
 
