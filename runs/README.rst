@@ -122,6 +122,8 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
 60   82,803-cell RTL, check      final       30.7    0.0        9.4      123 / 0   0      24073 (68%)
      copies kept, M8 every
      10 um
+61   run 60 from a clean         final       30.7    0.0        9.4      123 / 0   0      24073 (68%)
+     checkout (release 1.1)
 20L  run 20 after leakage        recovered   0.0     0.0        12.7     57 / 0    0      21125 (59%)
      recovery by Vt swap (ECO)
 39L  run 39 after leakage        recovered   10.0    0.0        12.1     172 / 0   0      24818 (70%)
@@ -140,6 +142,8 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
      recovery (release 1.0)
 60L  run 60 after leakage        recovered   10.0    0.0        10.2     123 / 0   0      24073 (68%)
      recovery
+61L  run 61 after leakage        recovered   10.0    0.0        10.2     123 / 0   0      24073 (68%)
+     recovery (release 1.1)
 ===  ==========================  ==========  ======  =========  =======  ========  =====  ===============
 
 The records:

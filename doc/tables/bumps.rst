@@ -1,4 +1,4 @@
-.. Written by make integration-tables from signoff/power_sources.toml, layout run 49L.
+.. Written by make integration-tables from signoff/power_sources.toml, layout run 61L.
 
 =======  =========  ===========  ====================================  ====================
 Net      Bump pads  Feed points  Pad columns x (um)                    Pad rows y (um)

@@ -1,9 +1,9 @@
-.. Written by make leakage-report from build/halley_dec/6_final.def and build/halley_dec/7_leakage.def, layout run 49L.
+.. Written by make leakage-report from build/halley_dec/6_final.def and build/halley_dec/7_leakage.def, layout run 61L.
 
 ======  =============  ==================  =============  ==================
 Vt      Cells, closed  Leakage closed, uW  Cells, after   Leakage after, uW
 ======  =============  ==================  =============  ==================
-RVT     75931          12.07               96093          15.00
-LVT     27432          50.96               7270           22.77
-All     103363         63.03               103363         37.77
+RVT     70339          11.72               88645          14.33
+LVT     25860          47.61               7554           22.60
+All     96199          59.33               96199          36.93
 ======  =============  ==================  =============  ==================
