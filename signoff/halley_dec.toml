@@ -94,6 +94,21 @@ names = ["ro_data[0]", "ro_data[1]", "ro_data[2]", "ro_data[3]", "ro_data[4]", "
          "ro_data[48]", "ro_data[49]", "ro_data[50]", "ro_data[51]", "ro_data[52]", "ro_data[53]", "ro_data[54]"]
 reason = "only the sign of each ancilla's syndrome LLR is read; its low seven bits are unused by design"
 
+# Outputs that are zero by design
+# The correction link's beats use bits 0 to 80 alone, and the bits above them are zero in every beat (Halley-DEC
+# interface, "Correction link"). Release 1.1 ties them to zero in place of the registers that held zero.
+[[allow]]
+what = "constant_output"
+names = ["corr_data[81]", "corr_data[82]", "corr_data[83]", "corr_data[84]", "corr_data[85]", "corr_data[86]",
+         "corr_data[87]", "corr_data[88]", "corr_data[89]", "corr_data[90]", "corr_data[91]", "corr_data[92]",
+         "corr_data[93]", "corr_data[94]", "corr_data[95]", "corr_data[96]", "corr_data[97]", "corr_data[98]",
+         "corr_data[99]", "corr_data[100]", "corr_data[101]", "corr_data[102]", "corr_data[103]", "corr_data[104]",
+         "corr_data[105]", "corr_data[106]", "corr_data[107]", "corr_data[108]", "corr_data[109]", "corr_data[110]",
+         "corr_data[111]", "corr_data[112]", "corr_data[113]", "corr_data[114]", "corr_data[115]", "corr_data[116]",
+         "corr_data[117]", "corr_data[118]", "corr_data[119]", "corr_data[120]", "corr_data[121]", "corr_data[122]",
+         "corr_data[123]", "corr_data[124]", "corr_data[125]", "corr_data[126]", "corr_data[127]"]
+reason = "bits 81 to 127 of the correction link are zero in every beat by the interface; the registers that held them at zero were taken out"
+
 # Crossings
 # The register port's handshake crosses by two-stage synchronizers in each direction; its address, write
 # data and read data are held stable while the handshake crosses and are taken on the synchronized edge.
