@@ -1,6 +1,10 @@
 # Halley-DEC sign-off configuration
 include = ["signoff/halley_dec.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# Time-outs at twice the default, as in the recovered configuration: the single-threaded constraint audit of the
+# closed layout took 48 minutes in release 1.0, and had not finished when the default's 60 minutes ran out in the
+# first release run of release 1.1, with the other checks running beside it.
+patience = 6
 
 [files]
 synth = "build/halley_dec/1_synth.v"
