@@ -132,14 +132,28 @@ The target check passed on the placed design (91,185 cells) and on the
 recovered netlist (96,199 cells), with no listed miss.
 
 ``signoff run signoff/halley_dec.toml --release -j 8 --out
-build/signoff/release`` on ``a215aa9`` then started on the same build, alone
-on the machine, and had not completed when this record was written. A
-first start of it with ``-j 4``, begun as the recovered run's audit ended,
-was stopped after 31 minutes, since with four slots the constraint audit, the
-longest of its tools, had not begun. So the closed configuration's
-verdict on the release commit is not given here; its figures above come
-from the run on ``b41e0d9`` and the ``--record`` run, which measured the
-same layout.
+build/signoff/release`` then ran on ``a215aa9`` on the same build in 104
+minutes; for its last 53 minutes the constraint audit of the ``--record``
+run below ran beside it, in another checkout of an equal build (15 cores,
+at most 25 GB of memory in use). Two earlier starts did not complete: one with
+``-j 4``, begun as the recovered run's audit ended, was stopped after 31
+minutes, since with four slots the constraint audit, the longest of its
+tools, had not begun; one with ``-j 8`` had passed every group but the
+constraint audit when the machine stopped and ended it. The run failed the
+overrun goal alone (``build/signoff/release``)::
+
+    PASS  exceptions   3 of 3 items passed, 6244 s
+    PASS  constrained  19 of 19 items passed, 6245 s
+    PASS  clocks       16 of 16 items passed, 6246 s
+    PASS  sdc          21 of 21 items passed, 6246 s
+    FAIL  goals        4 of 5 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL halley_dec (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+
+The record check compared all 21 figures, among them release 1.0's
+four constraint figures (82,642 timed endpoints measured against 83,980
+recorded). Every other figure in the run's report equals that of the run
+on ``b41e0d9`` but the simulator's run time, and so equals the record.
 
 Figures
 -------
@@ -260,10 +274,7 @@ What is open
   goal of none, and ``signoff/pending`` lists it in both configurations.
 - The record's four constraint figures (``timed_endpoints``,
   ``exceptions``, ``excepted_endpoints``, ``max_delays_ns``) are release
-  1.0's. The recovered configuration's release run compared them within
-  2% and passed, but they were not renewed with ``--record``.
-- The closed configuration's release run on the release commit has not
-  completed (above).
+  1.0's. Both release runs compared them within 2% and passed, but they were not renewed with ``--record``.
 - Survivors 21 and 26 of the mutant check are weaknesses of the testbench
   (above).
 - The DRC deck ran on 77 of the die's 384 windows, as the sign-off command
