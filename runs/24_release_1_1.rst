@@ -46,15 +46,15 @@ recovered                   bench, power, goals                          12
 A first start ran the closed and the recovered configuration side by side.
 The two routing checks and power checks ran the 47 GB machine out of
 memory: the kernel killed a routing tile of the closed run, which was
-stopped and run again alone, and the recovered run's power check, which
-ran again with the bench. The constraint figures (``timed_endpoints``,
-``exceptions``, ``excepted_endpoints``, ``max_delays_ns``) were not renewed,
-since the constraint audit takes about an hour on its own; the placed
-design's early run counts 82,642 timed endpoints against the recorded
-83,980, 1.6% fewer. The release commit carries this record, the views
-copied by ``make views-update``, and the tables and picture. A checkout of
-it on the same build folder rebuilt nothing (``make final views`` took 2
-seconds).
+stopped and run again alone, and the recovered run's power check, which ran
+again with the bench. The constraint figures (``timed_endpoints``,
+``exceptions``, ``excepted_endpoints``, ``max_delays_ns``) were not
+renewed, since the constraint audit takes about an hour on its own; the
+placed design's early run counts 82,642 timed endpoints against the
+recorded 83,980, 1.6% fewer; they were renewed after the release runs
+(below). The release commit carries this record, the views copied by ``make
+views-update``, and the tables and picture. A checkout of it on the same
+build folder rebuilt nothing (``make final views`` took 2 seconds).
 
 First release run
 -----------------
@@ -154,6 +154,27 @@ The record check compared all 21 figures, among them release 1.0's
 four constraint figures (82,642 timed endpoints measured against 83,980
 recorded). Every other figure in the run's report equals that of the run
 on ``b41e0d9`` but the simulator's run time, and so equals the record.
+
+Constraint figures renewed
+--------------------------
+
+After the closed configuration's release run, ``signoff run
+signoff/halley_dec.toml --only constrained,exceptions --record -j 2`` and
+the same with ``signoff/halley_dec_leakage.toml`` and ``-j 4`` ran in a
+checkout of ``4b08393`` on an equal build of run 61: its netlists, DEFs,
+databases, SPEF, constraints and Liberty views have the same MD5 sums as
+run 61's; its GDS files, which the audit does not read, differ in their
+bytes and were not compared further. Each ended SIGNOFF PARTIAL with both
+groups passed (19 of 19 and 3 of 3 items), the closed one in 179 minutes,
+since with two cores its two constraint audits ran one after the other, and
+the recovered one in 102 minutes, its audits side by side. A first start of
+the recovered one with ``-j 2`` was stopped after 25 minutes for the same
+reason. They rewrote ``timed_endpoints`` in both configurations from
+release 1.0's 83,980 to 82,642, the count that both release runs measured;
+``exceptions`` (14), ``excepted_endpoints`` (348) and ``max_delays_ns`` (1)
+were measured unchanged. The record in ``runs/signoff.csv`` now holds
+release 1.1's figures throughout. The release commit carries the earlier
+record, which both release runs compared within 2% and passed.
 
 Figures
 -------
@@ -272,9 +293,6 @@ What is open
 - ``bench_window_overruns``: 7 of the 48 workload windows end with the
   overrun mark (``15_third_design.rst``). Three engine designs missed the
   goal of none, and ``signoff/pending`` lists it in both configurations.
-- The record's four constraint figures (``timed_endpoints``,
-  ``exceptions``, ``excepted_endpoints``, ``max_delays_ns``) are release
-  1.0's. Both release runs compared them within 2% and passed, but they were not renewed with ``--record``.
 - Survivors 21 and 26 of the mutant check are weaknesses of the testbench
   (above).
 - The DRC deck ran on 77 of the die's 384 windows, as the sign-off command

@@ -211,8 +211,9 @@ The records:
   in their polarity, the check copies that the routed count needs, the M8
   pitch and its effect on placement, and run 60 by layout step.
 - ``24_release_1_1.rst``: release 1.1, runs 61 and 61L built from a clean
-  checkout, the record renewed, the release runs of both configurations
-  and the figures before and after against release 1.0.
+  checkout, the record renewed, the release runs of both configurations,
+  the constraint figures renewed after them and the figures before and
+  after against release 1.0.
 - ``signoff.csv``: the main figures of the last whole sign-off runs
   (``halley_dec`` and ``halley_dec-leakage``), written by ``signoff run
   --record``; the sign-off's record check compares later runs with it.

@@ -16,7 +16,7 @@ halley_dec,period_ns,1
 halley_dec,power_mw,66.1574
 halley_dec,setup_slack_ns,0.041282
 halley_dec,synth_cells,82803
-halley_dec,timed_endpoints,83980
+halley_dec,timed_endpoints,82642
 halley_dec,wire_length_um,864341
 halley_dec-leakage,bench_ancilla_latency_cycles,7
 halley_dec-leakage,bench_cycles,44274
@@ -36,5 +36,5 @@ halley_dec-leakage,power_mw,66.0971
 halley_dec-leakage,recovered_leakage_mw,1.06519
 halley_dec-leakage,setup_slack_ns,0.013789
 halley_dec-leakage,synth_cells,82803
-halley_dec-leakage,timed_endpoints,83980
+halley_dec-leakage,timed_endpoints,82642
 halley_dec-leakage,wire_length_um,864341
