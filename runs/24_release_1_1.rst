@@ -115,12 +115,15 @@ goal alone (``build/signoff/leakage``; the goal's line is shortened)::
     SIGNOFF FAIL halley_dec-leakage (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
 
 Its constraint audit ran for about 80 minutes, against a time-out of 120.
-The record check compared all 22 figures, the four constraint figures of release 1.0
-among them (82,642 timed endpoints measured against 83,980 recorded). The
-frozen check found no change to logic, placement, clock tree, pins, pin
-order, outline, ports or any layer, with 18,306 cells resized. ``make
-signoff`` then ran the project's checks, 177 minutes after it started, and
-ended with exit status 2, as it must when a sign-off verdict is FAIL::
+``a215aa9`` changes only ``signoff/halley_dec.toml``, which the recovered
+configuration does not include, so this run is its release run on the
+release commit too; it was not run again there. The record check compared
+all 22 figures, the four constraint figures of release 1.0 among them
+(82,642 timed endpoints measured against 83,980 recorded). The frozen check
+found no change to logic, placement, clock tree, pins, pin order, outline,
+ports or any layer, with 18,306 cells resized. ``make signoff`` then ran
+the project's checks, 177 minutes after it started, and ended with exit
+status 2, as it must when a sign-off verdict is FAIL::
 
     own-checks: PASS: scan-sim xprop targets
     layout-checks: PASS: clock-tree node-address check-chains
