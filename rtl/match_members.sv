@@ -331,8 +331,9 @@ module match_members (
     assign grow_hit = grow && present[i] && stored.active && stored.radius != 4'd15;
     assign x_hit = write_x && write_x_select[i];
     assign y_hit = write_y && write_y_select[i];
-    assign x_child = write_x && stored.parent == write_x_index;
-    assign y_child = write_y && stored.parent == write_y_index;
+    // Match children by their parent kind too, since a root keeps a stale parent index
+    assign x_child = write_x && stored.kind == PARENT_MEMBER && stored.parent == write_x_index;
+    assign y_child = write_y && stored.kind == PARENT_MEMBER && stored.parent == write_y_index;
     assign v_hit = settle_v && v_select[i];
     assign u_hit = settle_u && far_select[i];
 
@@ -372,7 +373,7 @@ module match_members (
     always_ff @(posedge grand_clk) begin
       if (fill_hit || x_hit) begin
         grand <= x_grand;
-      end else if (y_child) begin
+      end else if (y_child && !y_hit) begin
         grand <= y_child_grand;
       end else begin
         grand <= y_grand;
