@@ -232,7 +232,8 @@ module readout_ingress (
   logic       resync_next;
   logic       stop;
 
-  assign stop = consume && pin_last && !cfg_run;
+  // Let a stop wait for the next last beat when ready is high, since a beat taken in this cycle must still be used
+  assign stop = consume && pin_last && !cfg_run && !ro_ready;
 
   always_comb begin
     mode_next = mode;
@@ -337,6 +338,13 @@ module readout_ingress (
     end
   end
 
+  // Hold a lane move behind a beat that still waits in the skid register, so that the lanes take its
+  // ancillas at the old patch's position first
+  logic resync_due;
+  logic resync_held;
+
+  assign resync_due = resync_next || resync_held;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       mode <= STOPPED;
@@ -350,6 +358,7 @@ module readout_ingress (
       ro_ready <= 1'b0;
       framing_error <= 1'b0;
       resync_valid <= 1'b0;
+      resync_held <= 1'b0;
       resync_patch <= '0;
     end else begin
       mode <= mode_next;
@@ -362,8 +371,11 @@ module readout_ingress (
       job_last <= job_last_next;
       ro_ready <= ready_next;
       framing_error <= consume && action_error;
-      resync_valid <= resync_next;
-      resync_patch <= expected_patch_next;
+      resync_valid <= resync_due && !skid_valid_next;
+      resync_held <= resync_due && skid_valid_next;
+      if (resync_next) begin
+        resync_patch <= expected_patch_next;
+      end
     end
   end
 
