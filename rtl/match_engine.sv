@@ -89,6 +89,7 @@ module match_engine (
   logic [15:0] head_round;
   logic [4:0]  head_slot;
   logic [15:0] head_time;
+  logic        head_expired;
   logic [15:0] head_sequence;
   logic        head_first;
   logic        head_dropped;
@@ -109,6 +110,7 @@ module match_engine (
     .head_round         (head_round),
     .head_slot          (head_slot),
     .head_time          (head_time),
+    .head_expired       (head_expired),
     .head_sequence      (head_sequence),
     .head_first         (head_first),
     .head_dropped       (head_dropped),
@@ -448,10 +450,26 @@ module match_engine (
 
   // Keep each bank's wait a cycle ahead, counted to the next cycle, so that the take only selects it
   logic [15:0] bank_wait [2];
+  logic [1:0]  bank_expired;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       bank_wait[b] <= now + 16'd1 - bank_time[b];
+    end
+  end
+
+  // Mark a bank whose window has waited past the time stamp's range, so that its wait saturates
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_expired <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (pop && load_bank == 1'(b)) begin
+          bank_expired[b] <= head_expired;
+        end else if (now + 16'd1 == bank_time[b]) begin
+          bank_expired[b] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -473,7 +491,7 @@ module match_engine (
       window_cycles_valid <= beat_last_accepted && emission_pending && !emitted_dropped;
       window_cycles <= cycle_count;
       window_wait_valid <= take && !bank_dropped[engine_bank];
-      window_wait <= bank_wait[engine_bank];
+      window_wait <= bank_expired[engine_bank] ? 16'hffff : bank_wait[engine_bank];
     end
   end
 

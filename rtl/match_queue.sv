@@ -20,6 +20,7 @@ module match_queue #(
   output logic [15:0] head_round,
   output logic [4:0]  head_slot,
   output logic [15:0] head_time,
+  output logic        head_expired,
   output logic [15:0] head_sequence,
   output logic        head_first,
   output logic        head_dropped,
@@ -62,6 +63,7 @@ module match_queue #(
   logic [DEPTH-1:0]      occupied;
   logic [2:0]            age [DEPTH];
   logic [DEPTH-1:0]      dropped;
+  logic [DEPTH-1:0]      expired;
   logic [DEPTH-1:0]      same_patch;
 
   logic window_closes;
@@ -180,6 +182,11 @@ module match_queue #(
     end
   end
 
+  // Mark a window whose wait passes the time stamp's range, so that the wait saturates
+  logic [15:0] now_ahead;
+
+  assign now_ahead = now + 16'd1;
+
   // Store each window once, one gated bank each
   for (genvar i = 0; i < DEPTH; i++) begin : gen_window
     logic    write;
@@ -216,11 +223,16 @@ module match_queue #(
         occupied[i] <= 1'b0;
         age[i] <= 3'd0;
         dropped[i] <= 1'b0;
+        expired[i] <= 1'b0;
       end else if (write) begin
         occupied[i] <= 1'b1;
         age[i] <= 3'd0;
         dropped[i] <= 1'b0;
+        expired[i] <= 1'b0;
       end else begin
+        if (now_ahead == stored.time_closed) begin
+          expired[i] <= 1'b1;
+        end
         if (pop && head_valid && head[INDEX_BITS-1:0] == INDEX_BITS'(i)) begin
           occupied[i] <= 1'b0;
         end
@@ -241,6 +253,7 @@ module match_queue #(
   assign head_round = windows[head_index].round;
   assign head_slot = windows[head_index].slot;
   assign head_time = windows[head_index].time_closed;
+  assign head_expired = expired[head_index] || now_ahead == head_time;
   assign head_sequence = windows[head_index].sequence_number;
   assign head_first = windows[head_index].first;
   assign head_dropped = dropped[head_index]

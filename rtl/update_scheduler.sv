@@ -137,9 +137,8 @@ module update_scheduler #(
   logic [SLOTS-1:0][6:0]  slot_remaining;
   logic [SLOTS-1:0]       slot_ready;
 
-  logic [15:0]      cycle;
   logic             round_parity;
-  logic [1:0][15:0] round_start;
+  logic [1:0][15:0] round_age;
 
   logic [1:0] allocate_pointer;
   logic [1:0] done_pointer;
@@ -607,15 +606,11 @@ module update_scheduler #(
   end
 
   // Measure each round's issue span
-
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      cycle <= '0;
       round_parity <= 1'b0;
       round_span_valid <= 1'b0;
     end else begin
-      cycle <= cycle + 16'd1;
       if (allocate && head_patch == 4'd0) begin
         round_parity <= !round_parity;
       end
@@ -623,11 +618,23 @@ module update_scheduler #(
     end
   end
 
+  // Count each round's age from its first allocation, saturating so that a long pause reads as the field's maximum
   always_ff @(posedge clk) begin
-    if (allocate && head_patch == 4'd0) begin
-      round_start[!round_parity] <= cycle;
+    if (rst) begin
+      round_age <= '0;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (allocate && head_patch == 4'd0 && 1'(r) == !round_parity) begin
+          round_age[r] <= 16'd1;
+        end else if (round_age[r] != 16'hffff) begin
+          round_age[r] <= round_age[r] + 16'd1;
+        end
+      end
     end
-    round_span <= cycle - round_start[bit_at(slot_round, done_pointer)];
+  end
+
+  always_ff @(posedge clk) begin
+    round_span <= round_age[bit_at(slot_round, done_pointer)];
   end
 
   // Staging checks
