@@ -66,7 +66,7 @@ set_output_delay {*}$cfg_outside -max 2000 [get_ports {scan_out[15]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
 
 # Resets
-# Both resets are asynchronous. They enter through reset synchronizers or gate the link handshakes at once, so each gets a bound of one core period and no hold check.
+# Each reset pin is sampled on its own clock by the first stage of its reset synchronizer, for assertion and release alike, and reaches no other register while test_mode is low. The pins are driven from outside both clocks, so each gets a bound of one core period and no hold check.
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_cfg [get_ports rst_cfg_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
