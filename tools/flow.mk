@@ -62,3 +62,6 @@ FOUR_STATE_SIM = poppy sim --top halley_dec_tb --timescale 1ns/1ps --threads $(T
 # The simulator keeps a second thread busy beside its one simulation thread, so two runs at a time fill four threads.
 STEP_SIM = poppy sim --top halley_dec_tb --timescale 1ns/1ps --threads 1 --build-threads 1 --seed 1
 STEP_JOBS ?= 2
+
+# The same at six lanes, with the second top module that sets the lane count
+SIX_LANE_SIM = $(STEP_SIM) --top halley_dec_six_lanes
