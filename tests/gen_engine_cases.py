@@ -119,6 +119,25 @@ WRONG_CARRY = {
     "next": {"defects": [2, 4, 16, 99], "x": [], "z": [0, 5, 13, 21, 29, 35], "wrong_carry": 1 << 1},
 }
 
+# Member 54 (node 136) is appended below defect 14 while 14 is a root. A join then walks from member 55 to 14 as the
+# walk's second member, so 14 hangs from 55 and member 54's grandparent must become member 55. The peel of defect 13,
+# whose parent is member 54, reads that grandparent and must go on past member 54 to 14 and 55: X flips on q5, q24, q32
+# and q40, none on q15. The input was found by a search over random defect sets with the model and an emulation of the
+# member table's tree fields.
+MEMBER_GRANDPARENT = {
+    "note": "26 defects in rows 0 to 2",
+    "raised": {**{a: from_round(0) for a in (10, 12, 64)},
+               **{a: from_round(1) for a in (8, 32, 33, 46, 48, 52, 62, 71, 76)},
+               **{a: from_round(2) for a in (26, 41, 43, 59)},
+               4: range(0, 2), 6: range(0, 2), 18: range(0, 2), 35: range(0, 1), 79: range(1, 2)},
+    "defects": [4, 6, 10, 12, 18, 35, 64, 88, 112, 113, 115, 126, 128, 132, 142, 151, 156, 159, 164, 166, 178, 186,
+                201, 203, 219, 239],
+    "steps": 457,
+    "members": 79,
+    "x": [1, 5, 21, 24, 32, 40, 44, 65],
+    "z": [0, 10, 13, 14, 18, 22, 32, 41, 50, 65, 66],
+}
+
 
 def window_flips(record):
     beats = record.result.beats
@@ -136,6 +155,9 @@ def confirm_window(case, plan, record, expected):
     if "steps" in expected and record.result.steps != expected["steps"]:
         raise RuntimeError(f"{case.name}: {plan['note']}: the model takes {record.result.steps} steps, expected "
                            f"{expected['steps']}")
+    if "members" in expected and record.result.members != expected["members"]:
+        raise RuntimeError(f"{case.name}: {plan['note']}: the model fills {record.result.members} members, expected "
+                           f"{expected['members']}")
 
 
 def directed_segment(case, plan):
@@ -207,6 +229,10 @@ def case_step_count():
 
 def case_carry():
     return directed_case("engine_carry", [WRONG_CARRY])
+
+
+def case_member_grandparent():
+    return directed_case("engine_member_grandparent", [MEMBER_GRANDPARENT])
 
 
 # Dense traffic: 1% X, Z and measurement errors a qubit a round, no leakage, every register at its reset value and
@@ -291,6 +317,7 @@ BUILDERS = {
     "engine_rerooting": case_rerooting,
     "engine_step_count": case_step_count,
     "engine_carry": case_carry,
+    "engine_member_grandparent": case_member_grandparent,
     "engine_dense": case_dense,
     "engine_dense_resets": case_dense_resets,
 }
