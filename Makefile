@@ -311,11 +311,15 @@ model-tests:
 cases:
 	python3 tests/gen_cases.py
 	python3 tests/gen_step_cases.py
+	python3 tests/gen_engine_cases.py
+	python3 tests/gen_port_cases.py
 
 cases-check:
 	@echo "== cases-check: the committed cases must equal the model's"
 	python3 tests/gen_cases.py --check
 	python3 tests/gen_step_cases.py --check
+	python3 tests/gen_engine_cases.py --check
+	python3 tests/gen_port_cases.py --check
 
 # Sign-off's function checks on the RTL
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -331,7 +335,7 @@ ci:
 	@bash flow/ci_steps.sh
 
 # Project checks beside sign-off
-.PHONY: recovered-image integration-tables leakage-report leakage-report-bad view-arcs view-arcs-bad own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad step-check step-check-bad targets targets-bad clock-tree clock-tree-bad \
+.PHONY: recovered-image integration-tables leakage-report leakage-report-bad view-arcs view-arcs-bad own-checks own-checks-bad scan-sim scan-sim-bad xprop xprop-bad step-check step-check-bad bench-six netlist-bench netlist-bench-bad targets targets-bad clock-tree clock-tree-bad \
   node-address node-address-bad check-chains layout-checks recovered-checks signoff
 CHECKS_DIR = $(BUILD_DIR)/checks
 CHECK_THREADS ?= 4
@@ -377,7 +381,9 @@ xprop-bad:
 # Matching engine steps of the RTL against the model
 # The runs are the testbench's own, as the design file lists them, and the heavier workloads of the step cases.
 BENCH_TESTS := $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
-STEP_TESTS ?= $(BENCH_TESTS) steps_dense steps_leakage steps_weights steps_limits
+# Sign-off takes twelve runs in the design file, so the runs of the engine, lane, monitor and stop faults stand beside them
+REPAIR_TESTS := engine_rerooting engine_step_count engine_carry engine_member_grandparent engine_dense engine_dense_resets lanes_resync monitor_saturation stop_sweep
+STEP_TESTS ?= $(BENCH_TESTS) $(REPAIR_TESTS) steps_dense steps_leakage steps_weights steps_limits
 STEP_FILES = $(RTL_FILES) $(wildcard tests/models/*.sv) tb/halley_dec_tb.sv tb/step_monitor.sv
 step-check:
 	@echo "== step-check: $(STEP_TESTS)"
@@ -395,6 +401,34 @@ step-check-bad:
 	  echo "the step check passed a window whose expected steps were raised by one"; exit 1; fi
 	@grep "FAIL: latency: segment 0, window 6 (patch [0-9]*, sequence [0-9]*): [0-9]* steps in the simulation, [0-9]* expected" \
 	  $(CHECKS_DIR)/steps_bad.log
+
+# Testbench runs at six lanes
+# The testbench instantiates the block without parameters, so tb/six_lanes.sv, a second top module, sets LANES by
+# defparam. Each run must end with BENCH PASS, and its windows must agree with the model in steps.
+SIX_LANE_TESTS ?= lanes_resync_six lanes_resync monitor_saturation stop_sweep
+bench-six:
+	@echo "== bench-six: $(SIX_LANE_TESTS) with LANES = 6"
+	@python3 tests/check_steps.py --simulator "$(SIX_LANE_SIM)" --jobs $(STEP_JOBS) \
+	  --tests $(SIX_LANE_TESTS) --work $(CHECKS_DIR)/bench_six $(STEP_FILES) tb/six_lanes.sv
+
+# The runs beside the design file's on a netlist, with cell models from Liberty and a random start
+NETLIST_BENCH_TESTS ?= $(REPAIR_TESTS)
+NETLIST_BENCH_NETLIST ?= $(BUILD_DIR)/6_final.v
+NETLIST_BENCH_DIR ?= $(CHECKS_DIR)/netlist_bench
+netlist-bench:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== netlist-bench: $(NETLIST_BENCH_TESTS) on $(NETLIST_BENCH_NETLIST)"
+	@python3 signoff/checks/netlist_bench.py --netlist $(NETLIST_BENCH_NETLIST) --lib $(call cell_libs,SS,RVT LVT SLVT) \
+	  --tests $(NETLIST_BENCH_TESTS) --work $(NETLIST_BENCH_DIR) --verilator "$(VERILATOR)" --threads $(CHECK_THREADS)
+
+# The netlist check must fail on a case whose expected signature was raised by one, run on the build just made
+netlist-bench-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "== netlist-bench-bad: tests/cases/signature_miscounted must fail"
+	@if python3 signoff/checks/netlist_bench.py --netlist $(NETLIST_BENCH_NETLIST) --prebuilt $(NETLIST_BENCH_DIR) \
+	  --tests signature_miscounted --work $(CHECKS_DIR)/netlist_bench_bad > $(CHECKS_DIR)/netlist_bench_bad.log 2>&1; then \
+	  echo "the netlist check passed a case whose expected signature is wrong"; exit 1; fi
+	@grep "FAIL: signature_miscounted: .*BENCH FAIL" $(CHECKS_DIR)/netlist_bench_bad.log
 
 # Utilization, cell count and Vt shares
 # TARGETS_NETLIST, where given, is counted in place of the DEF's cells.
@@ -530,7 +564,7 @@ check-chains: $(BUILD_DIR)/4_cts.def
 	  { grep FAIL $(CHECKS_DIR)/check_chains.log; echo "check-chains: FAIL"; exit 1; }
 	@grep -E "^pass: chain|^pass: synchronizer" $(CHECKS_DIR)/check_chains.log
 
-LAYOUT_CHECKS ?= clock-tree node-address check-chains
+LAYOUT_CHECKS ?= clock-tree node-address check-chains netlist-bench netlist-bench-bad
 layout-checks: $(BUILD_DIR)/6_final.def
 	@failed=""; for check in $(LAYOUT_CHECKS); do \
 	  $(MAKE) --no-print-directory -o $(BUILD_DIR)/6_final.def $$check || failed="$$failed $$check"; done; \
@@ -546,12 +580,13 @@ own-checks-bad:
 
 # Checks of the recovered layout
 # The node-bank address paths and the scan chains are checked again on the recovered layout, whose cells changed.
-RECOVERED_CHECKS ?= leakage-report view-arcs node-address scan-sim
+RECOVERED_CHECKS ?= leakage-report view-arcs node-address scan-sim netlist-bench
 recovered-checks: views
 	@failed=""; for check in $(RECOVERED_CHECKS); do \
 	  $(MAKE) --no-print-directory -o $(BUILD_DIR)/6_final.def -o $(BUILD_DIR)/7_leakage.def $$check \
 	    NODE_ADDRESS_DEF=$(BUILD_DIR)/7_leakage.def NODE_ADDRESS_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_SS.spef \
-	    SCAN_NETLIST=$(BUILD_DIR)/7_leakage.v || failed="$$failed $$check"; done; \
+	    SCAN_NETLIST=$(BUILD_DIR)/7_leakage.v NETLIST_BENCH_NETLIST=$(BUILD_DIR)/7_leakage.v \
+	    NETLIST_BENCH_DIR=$(CHECKS_DIR)/netlist_bench_recovered || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "recovered-checks: FAIL:$$failed"; exit 1; fi; \
 	  echo "recovered-checks: PASS: $(RECOVERED_CHECKS)"
 

@@ -25,6 +25,7 @@ step model-tests make model-tests
 step cases-check make cases-check
 step function make function
 step step-check make -k step-check step-check-bad
+step bench-six make bench-six
 step flow make ci-flow
 
 echo "ci: failed steps: ${failures[*]:-none}"

@@ -78,6 +78,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan, and the chains are stitched by location after global placement and again in clock-leaf order after the clock trees"
 
+# Runs beside the design file's twelve, which count for coverage and mutants
+[[extra_bench]]
+top = "halley_dec_tb"
+files = ["tb/halley_dec_tb.sv"]
+plusargs = ["+test=engine_rerooting", "+test=engine_step_count", "+test=engine_carry", "+test=engine_member_grandparent",
+            "+test=engine_dense", "+test=engine_dense_resets", "+test=lanes_resync", "+test=monitor_saturation",
+            "+test=stop_sweep"]
+
 # Power
 [power]
 workload = "test=workload"
