@@ -124,6 +124,9 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
      10 um
 61   run 60 from a clean         final       30.7    0.0        9.4      123 / 0   0      24073 (68%)
      checkout (release 1.1)
+62   re-rooting walks, lanes'    final       21.1    0.0        12.3     1853 / 0  0      24171 (68%)
+     move, monitors and stop
+     repaired in the RTL
 20L  run 20 after leakage        recovered   0.0     0.0        12.7     57 / 0    0      21125 (59%)
      recovery by Vt swap (ECO)
 39L  run 39 after leakage        recovered   10.0    0.0        12.1     172 / 0   0      24818 (70%)
@@ -144,6 +147,8 @@ Run  Change                      Stage       WNS ps  TNS ps     Hold ps  Overflo
      recovery
 61L  run 61 after leakage        recovered   10.0    0.0        10.2     123 / 0   0      24073 (68%)
      recovery (release 1.1)
+62L  run 62 after leakage        recovered   10.0    0.0        10.5     1853 / 0  0      24171 (68%)
+     recovery
 ===  ==========================  ==========  ======  =========  =======  ========  =====  ===============
 
 The records:

@@ -1,4 +1,4 @@
-.. Written by make integration-tables from signoff/power_sources.toml, layout run 61L.
+.. Written by make integration-tables from signoff/power_sources.toml, layout run 62L.
 
 =======  =========  ===========  ====================================  ====================
 Net      Bump pads  Feed points  Pad columns x (um)                    Pad rows y (um)

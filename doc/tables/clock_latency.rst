@@ -1,10 +1,10 @@
-.. Written by make integration-tables from build/halley_dec/views/clock_latency_SS.txt and build/halley_dec/views/clock_latency_FF.txt, layout run 61L.
+.. Written by make integration-tables from build/halley_dec/views/clock_latency_SS.txt and build/halley_dec/views/clock_latency_FF.txt, layout run 62L.
 
 ============  ======  =============  ===========  =========
 Clock         Corner  Earliest (ps)  Latest (ps)  Skew (ps)
 ============  ======  =============  ===========  =========
-``clk_cfg``   FF      112.61         137.58       24.97
-``clk_cfg``   SS      188.64         231.21       42.57
-``clk_core``  FF      169.84         221.02       51.17
-``clk_core``  SS      270.21         350.06       79.85
+``clk_cfg``   FF      91.00          118.15       27.15
+``clk_cfg``   SS      156.85         192.06       35.21
+``clk_core``  FF      156.46         209.19       52.73
+``clk_core``  SS      258.69         342.49       83.81
 ============  ======  =============  ===========  =========

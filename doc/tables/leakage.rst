@@ -1,9 +1,9 @@
-.. Written by make leakage-report from build/halley_dec/6_final.def and build/halley_dec/7_leakage.def, layout run 61L.
+.. Written by make leakage-report from build/halley_dec/6_final.def and build/halley_dec/7_leakage.def, layout run 62L.
 
 ======  =============  ==================  =============  ==================
 Vt      Cells, closed  Leakage closed, uW  Cells, after   Leakage after, uW
 ======  =============  ==================  =============  ==================
-RVT     70339          11.72               88645          14.33
-LVT     25860          47.61               7554           22.60
-All     96199          59.33               96199          36.93
+RVT     68247          11.30               89854          14.71
+LVT     29987          59.23               8380           26.37
+All     98234          70.53               98234          41.08
 ======  =============  ==================  =============  ==================

@@ -1,4 +1,4 @@
-.. Written by make integration-tables from build/halley_dec/7_leakage.def, layout run 61L.
+.. Written by make integration-tables from build/halley_dec/7_leakage.def, layout run 62L.
 
 =======  =====  ======  ==========  ==================  ==========
 Net      Layer  Straps  Width (um)  First strap x (um)  Pitch (um)
