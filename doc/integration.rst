@@ -90,10 +90,12 @@ clock arrival, with the driver of the port budgets on the pin, as
 Port budgets
 ------------
 
-Every port is registered next to its pins. The budgets count from the mean
-clock arrival at the block's registers, at every corner. Inputs are driven by
-a ``BUFx2_ASAP7_75t_R`` and outputs see 4 fF, or 10 fF on the correction
-link.
+Every port is registered next to its pins except ``corr_ready``, which goes
+straight to the load enables and clock gates of the correction output
+registers. The timing models of run 62L give it a setup of up to 118 ps at SS
+and 35 ps at FF. The budgets count from the mean clock arrival at the block's registers, at
+every corner. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs see
+4 fF, or 10 fF on the correction link.
 
 ===========================  ========  ==================  ===================
 Ports                        Clock     ``func``            ``shift``
@@ -118,14 +120,17 @@ own.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through
-synchronizers in their own domain: three stages on ``clk_core`` and two on
-``clk_cfg``. The order in which you release them is free, and each can be
-asserted alone while the other domain runs, as the section Resets of the
+Both resets are active low and sampled on their own clock through
+synchronizers, for assertion as for release: three stages on ``clk_core`` and
+two on ``clk_cfg``. A pin that is low only between two edges, or while its
+clock is stopped, resets nothing. Hold ``rst_core_n`` low for at least two
+``clk_core`` periods and ``rst_cfg_n`` for at least three ``clk_cfg`` periods
+(12 ns in ``func``). The order in which you release them is free, and each can
+be asserted alone while the other domain runs, as the section Resets of the
 Halley-DEC interface states. After the core reset ends the block initializes
 its memories for 256 core cycles and sets ``STATUS.init_done``. The host then
-loads the configuration and sets ``CTRL.run``, after which ``ro_ready``
-rises. A register access started during a core reset is carried out after the
+loads the configuration and sets ``CTRL.run``, after which ``ro_ready`` rises.
+A register access started during a core reset is carried out after the
 initialization.
 
 Scan and test mode

@@ -15,9 +15,9 @@ Ports
 Port                   Dir   Width  Clock       Use
 =====================  ====  =====  ==========  ===================================
 ``clk_core``           in    1                  core clock, 1.0 GHz
-``rst_core_n``         in    1      async       core reset, active low
+``rst_core_n``         in    1      clk_core    core reset, active low
 ``clk_cfg``            in    1                  register clock, 250 MHz
-``rst_cfg_n``          in    1      async       register-port reset, active low
+``rst_cfg_n``          in    1      clk_cfg     register-port reset, active low
 ``ro_valid``           in    1      clk_core    beat offered
 ``ro_ready``           out   1      clk_core    beat taken when both are high
 ``ro_data``            in    64     clk_core    four ancillas, two LLRs each
@@ -41,7 +41,9 @@ Port                   Dir   Width  Clock       Use
 =====================  ====  =====  ==========  ===================================
 
 Every output comes from a register in its own clock domain. Inputs are
-registered at the pins before any logic.
+registered at the pins before any logic, except ``corr_ready``, which goes
+straight to the load enables and clock gates of the correction output
+registers.
 
 Readout link
 ------------
@@ -51,8 +53,11 @@ A beat is taken on a rising edge of ``clk_core`` when ``ro_valid`` and
 may offer a beat in any cycle. Each patch sends 20 beats per round in ancilla
 order, patches 0 to 11 in turn, with ``ro_last`` on the twentieth. The fields
 of ``ro_data`` and the framing rules are in the specification's Readout and
-rounds section. A framing error never stops the link: ``ro_ready`` stays high
-while the ingress discards beats.
+rounds section. After a framing error that closes several patches,
+``ro_ready`` is low while the ingress closes them in order. That takes at most
+138 cycles at four lanes and 94 at six, when the tag closes eleven patches, and
+54 and 39 cycles when patch 0's beat 5 arrives with tag 6. ``ro_ready`` then
+stays high while the ingress discards beats.
 
 ``ro_ready`` is low while the core is in reset, until the initialization after
 a core reset has ended (256 cycles), and until ``CTRL.run`` is set. It also
@@ -124,7 +129,9 @@ The register port is a four-phase handshake on ``clk_cfg``:
 The request crosses into ``clk_core`` through a three-stage synchronizer and
 the acknowledge returns through two stages, so an access takes about eight
 ``clk_cfg`` cycles. Address and data are held by the handshake and cross
-without synchronizers.
+without synchronizers. You may stop ``clk_cfg`` while no access is in flight.
+The readout and correction links run on, and the next access works once the
+clock runs again.
 
 Registers
 ---------
@@ -146,10 +153,14 @@ Address        Name                       Access  Reset       Fields
 0x0005         ``OVERRUN_COUNT``          RO      0           [15:0], saturating
 0x0006         ``WINDOW_COUNT``           RO      0           [15:0], saturating
 0x0007         ``UPDATE_SIGNATURE``       RO      0           [31:0]
-0x0008         ``ROUND_UPDATE_MAX``       RO      0           [15:0] cycles
-0x0009         ``WINDOW_CYCLES_MAX``      RO      0           [15:0] cycles
-0x000A         ``WINDOW_WAIT_MAX``        RO      0           [15:0] cycles
-0x000B         ``ANCILLA_LATENCY_MAX``    RO      0           [7:0] cycles
+0x0008         ``ROUND_UPDATE_MAX``       RO      0           [15:0] cycles,
+                                                              saturating
+0x0009         ``WINDOW_CYCLES_MAX``      RO      0           [15:0] cycles,
+                                                              saturating
+0x000A         ``WINDOW_WAIT_MAX``        RO      0           [15:0] cycles,
+                                                              saturating
+0x000B         ``ANCILLA_LATENCY_MAX``    RO      0           [7:0] cycles,
+                                                              saturating
 0x0010         ``TRANS_00``               RW      0           [11:0]
 0x0011         ``TRANS_01``               RW      442         [11:0]
 0x0012         ``TRANS_10``               RW      147         [11:0]
@@ -166,9 +177,10 @@ Address        Name                       Access  Reset       Fields
 ``DATA_EVIDENCE_f`` for flip counts 0 to 4 resets to (A0, A1) = (0, 192),
 (0, 64), (64, 0), (192, 0) and (320, 0).
 
-``WINDOW_COUNT`` counts every emitted window, dropped and overrun ones
-included, and not the lost ones. ``DROP_COUNT`` counts both dropped and lost
-windows. ``UPDATE_SIGNATURE`` is the sum, modulo 2^32, of every filter
+``STATUS.running`` is 1 from the write that sets ``CTRL.run`` until the stop
+takes effect. ``WINDOW_COUNT`` counts every emitted window, dropped and overrun
+ones included, and not the lost ones. ``DROP_COUNT`` counts both dropped and
+lost windows. ``UPDATE_SIGNATURE`` is the sum, modulo 2^32, of every filter
 update's ``{flag, L1', L0'}`` since the core reset. The four maxima are
 performance monitors; they depend on timing, and the model does not predict
 them.
@@ -176,12 +188,26 @@ them.
 Weight words ``i = 16 p + k`` (0 to 191) hold patch ``p``'s weights. Writing
 half 0 loads a holding register and leaves the bank alone; writing half 1
 writes the bank word ``{cfg_wdata, holding}``. Reading either half reads the
-bank. The holding register resets to 0x22222222. After a core reset every bank word is 0x2222222222222222.
+bank. The holding register belongs to the core domain. A core reset sets it to
+0x22222222 and every bank word to 0x2222222222222222, and a register-port reset
+leaves it as it is.
 
 Resets
 ------
 
 Each reset acts on its own domain, and the other domain keeps running.
+
+Both reset pins are sampled on their own clock through the reset synchronizers,
+for assertion as for release. A pin that is low only between two rising edges,
+or while its clock is stopped, resets nothing. The core reset acts three
+``clk_core`` edges after ``rst_core_n`` is first sampled low, and the
+register-port reset two ``clk_cfg`` edges after ``rst_cfg_n`` is. Hold
+``rst_core_n`` low for at least two ``clk_core`` periods and ``rst_cfg_n`` for
+at least three ``clk_cfg`` periods (12 ns in ``func``), so that the first is
+sampled low at one edge at least and the second at two. After a register-port reset sampled at one
+edge alone, the acknowledge of an access that the reset cut can still rise
+after the release, and a read raised in the first cycle after it would take
+that access's data.
 
 A core reset alone (``rst_core_n`` low) returns every register of the core to
 its reset value, clears ``CTRL.run``, drops ``ro_ready`` and ``corr_valid``

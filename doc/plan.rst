@@ -120,11 +120,17 @@ and the host sets ``CTRL.run``. The ingress then synchronizes: it discards
 beats until it sees a patch 0 beat that is either the first beat since ``run``
 was set or follows a beat with ``ro_last``, and accepts that beat as patch 0,
 beat 0. That beat then goes through the framing check like any other.
-Clearing ``run`` takes effect after the next beat with ``ro_last``; setting it
-again before then cancels the stop, and setting it later synchronizes again.
-The patches of the round that follow the stopped one are not closed: they
-write no history and keep their round numbers. The block is idle only when it
-stops after patch 11.
+
+Clearing ``run`` takes effect after the next beat with ``ro_last``, and no beat
+after that one is taken until ``run`` is set again. Setting it again before
+then cancels the stop, and setting it later synchronizes again. After a stop
+that did not follow patch 11, the ingress takes one beat every two cycles until
+it has synchronized. The patches of the round that follow the stopped one are
+not closed: they write no history and keep their round numbers. The block is
+idle only when it stops after patch 11. When the stopped patch shares its last
+data word with the next patch (patches 9 and 10, for example), that word, the
+stopped patch's history word and any window that its round closes wait until a
+beat is taken after the restart, and nothing leaves the block before then.
 
 Filter arithmetic
 -----------------
@@ -185,10 +191,13 @@ the twelve patches. Ancilla ``a`` belongs to lane ``a mod LANES`` at position
 ``d div LANES``. Each lane has a 256x64 posterior bank. Position ``i`` of an
 ancilla lives in word ``i div 2``, and position ``j`` of a data qubit in word
 ``128 + j div 2``. Half 0 is bits [31:0], half 1 bits [63:32]. With four lanes
-the ancilla words are 0 to 119 and the data words 128 to 249 (lane 0's last
-data word has one qubit).
+the ancilla words are 0 to 119 and the data words 128 to 249 (the last data
+word of every lane has one qubit).
 
-The two halves of an ancilla word belong to consecutive beats of one patch.
+With four lanes the two halves of an ancilla word belong to consecutive beats
+of one patch. With six lanes word ``w`` of lane ``l`` holds ancillas
+``12 w + l`` and ``12 w + 6 + l``, which can come from beats two apart and
+from two patches.
 A data word can hold qubits of two patches; it is issued only when both
 patches' syndromes are complete, and a half whose patch-round is invalid is
 written back unchanged. The update order within a round is otherwise free, so
@@ -267,7 +276,10 @@ granted.
 A queued window whose loading has not started when its patch closes round
 ``R + 5`` (which overwrites slot ``R - 16``) is dropped: it is counted in
 ``DROP_COUNT``, sets ``STATUS.dropped``, clears the patch's carry bits, and is
-emitted in its turn as a window with the dropped mark and no flips.
+emitted in its turn as a window with the dropped mark and no flips. The
+patch's window after a dropped or lost one starts from zero carry bits, also
+when the patch's previous window still holds a node bank at the drop and
+leaves after it.
 
 Dropped windows keep their queue entries until they are emitted, so with
 ``corr_ready`` held low for about eleven rounds the queue fills. A window that
@@ -345,11 +357,13 @@ links of the node bank are separate from it.
 Loading. The loader reads the 17 history words in round order, writes all 160
 node words of the idle bank (a defect's record is ``link = n + 1``, radius 0,
 ``odd = 1``; every other record is 0), and lists the defects in increasing
-node order (at most 64) and the zero-weight edges (at most 32) in row order;
+node order (at most 64) and the erased edges (at most 32) in row order;
 within a row, data qubits 0 to 80 (X edge, then Z edge, each named by its
 lower-numbered check and that check's space code) and then ancillas 0 to 79
 (code 4, then code 5). A defect or edge past the limit is left out, and the
-window is marked overrun. Loading is not counted in ``W``.
+window is marked overrun. An edge programmed to weight 0 is not listed, and
+growth judges it with that weight like any other edge. Loading is not counted
+in ``W``.
 
 ``find(x)``: if ``x = B`` the root is ``B`` at no cost. Otherwise read ``x``
 (1 step); while ``link - 1`` is not the node just read, go to ``link - 1``,
@@ -584,8 +598,12 @@ and peeling by ``STEP_LIMIT - 2``, and the output adds 3. With the reset
 values (600 and 64) that is 611, within 660 cycles when ``corr_ready`` is
 high. The bound holds while ``STEP_LIMIT`` is at most 640 and
 ``STEP_LIMIT - PEEL_RESERVE`` at most 570; other values leave it to the
-programmer. A window whose growth passes the guard is emitted with the
-overrun mark even if it has finished.
+programmer. A window is marked overrun only when a check of the guard stops
+its growth or its peel, or when a list or the member table overflows. ``W``
+passes the guard when it grows past ``STEP_LIMIT - PEEL_RESERVE - 3`` within a
+visit. If no member is active at the next check, growth has finished, and the
+window leaves without the mark and with complete corrections unless the guard
+then stops its peel.
 
 Visit order. The next member is chosen in the step after the previous
 visit's last judgement, from the table as that judgement left it, and its
@@ -719,18 +737,24 @@ Twelve windows every eight rounds leave 666 cycles each. ``WINDOW_CYCLES_MAX``
 records the worst span from the engine taking a node bank to the acceptance of
 the window's last beat (limit 660), and ``WINDOW_WAIT_MAX`` the worst span from
 the window's closing history write to the engine taking it, which must stay
-below about four rounds.
+below about four rounds. A window served with ``corr_ready`` high reads
+``W + 5`` in ``WINDOW_CYCLES_MAX``, one cycle more than its service.
 
 The ancilla pipeline counts edges after the beat is accepted: 0 ingress
 register, 1 lane register (the pair's word was prefetched), 2 to 5 arithmetic
 with the flag compare in the last stage, 6 flag staged, 7 word written with
-both halves. The second ancilla of a pair is one beat behind. When the second
+both halves. The second ancilla of a pair is one beat behind at four lanes,
+and one or two at six. When the second
 beat of a pair has not reached the lane register within three cycles of the
 first, the finished half is written with the other half as read, and the word
 is written again when the second half is done, so that the latency stays at
 nine cycles or less however the beats are spaced. ``ANCILLA_LATENCY_MAX``
 records the worst latency from acceptance to the later of the flag staged and
-the word written.
+the word written. The bound holds in every round except the round in which a
+framing error closes patches and the first round after a stop that did not
+follow patch 11. In those rounds ``ANCILLA_LATENCY_MAX`` can read 10 to about
+150 (111 at four lanes and 82 at six after a stop after patch 0, whatever the
+stop's length).
 
 The sustained workload of the testbench uses 0.3% X and 0.3% Z data errors a
 qubit a round, 0.3% measurement errors and 0.1% leakage a qubit a round.
