@@ -8,9 +8,8 @@ carry only the power grid, and the M9 straps are the block's power pins. You
 place it upright (R0 or MY), because the SRAMs' M4 pins stay on track only
 then.
 
-The figures below come from layout run 61 after leakage recovery, run 61L,
-the build of release 1.1, and from the release sign-off runs on it
-(``runs/24_release_1_1.rst``). Every table in this document that names a
+The figures below come from layout run 62 after leakage recovery, run 62L,
+and from the sign-off runs on it (``runs/25_function_repairs.rst``). Every table in this document that names a
 run is written by a script from the recovered layout, so you regenerate the
 tables rather than edit them when the layout changes::
 
@@ -62,15 +61,15 @@ power of the sustained workload, with the SRAM powers of the specification
 (3 mW for each 256x64, 4 mW for each 256x128 and 6 mW for the 256x256).
 
 ========  ======================================  ======================
-Rail      Block, from the bumps (run 61L)         Left for the chip
+Rail      Block, from the bumps (run 62L)         Left for the chip
 ========  ======================================  ======================
-``VDD``   1.74% (12.2 mV)                         1.26% (8.8 mV)
-``VSS``   1.04% (7.3 mV)                          1.96% (13.7 mV)
+``VDD``   1.69% (11.9 mV)                         1.31% (9.1 mV)
+``VSS``   0.99% (6.9 mV)                          2.01% (14.1 mV)
 ========  ======================================  ======================
 
 The chip's package, bumps and any redistribution above M9 must therefore drop
-no more than the right-hand column, with the block drawing 66.1 mW on the
-workload (run 61L). The block's M8 straps repeat every 10 um, with a pair
+no more than the right-hand column, with the block drawing 67.9 mW on the
+workload (run 62L). The block's M8 straps repeat every 10 um, with a pair
 under every bump row (``runs/22_ir_drop.rst``). VDD drops more than VSS
 because no VDD pad stands over the posterior banks at the west edge.
 
@@ -83,7 +82,7 @@ chip must balance its own clock to the latency below, measured from the
 block's clock pin to the register and SRAM clock pins without a driver on the
 pin. The sign-off run of the recovered layout also gives the registers' mean
 clock arrival, with the driver of the port budgets on the pin, as
-``clock_latency_ns`` (337.5 ps in run 61L).
+``clock_latency_ns`` (310.4 ps in run 62L).
 
 .. include:: tables/clock_latency.rst
 

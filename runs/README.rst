@@ -219,6 +219,10 @@ The records:
   checkout, the record renewed, the release runs of both configurations,
   the constraint figures renewed after them and the figures before and
   after against release 1.0.
+- ``25_function_repairs.rst``: the repairs of the member table's re-rooting
+  walks, the lanes' move after a framing error, the monitors and the stop,
+  their tests, runs 62 and 62L and their sign-off runs, and the figures
+  before and after.
 - ``signoff.csv``: the main figures of the last whole sign-off runs
   (``halley_dec`` and ``halley_dec-leakage``), written by ``signoff run
   --record``; the sign-off's record check compares later runs with it.
