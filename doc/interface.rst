@@ -246,10 +246,13 @@ readout flows                             acknowledge use the new value;
                                           so change it only with ``run``
                                           clear and the block idle
 Weight write while the engine decodes     The engine's reads go first and the
-                                          write waits; windows that start after
-                                          the acknowledge use the new word, a
-                                          window in progress uses the words
-                                          that it copied when it started
+                                          write waits. The engine keeps no
+                                          copy: it reads each edge's weight
+                                          from the bank beside the edge's node
+                                          read, so a window in progress uses
+                                          the new word for the reads after the
+                                          bank takes the write and the old word
+                                          for those before it
 Weight read while the engine decodes      The read waits for a free cycle and
                                           returns the word in the bank then
 W1C write to ``STATUS`` in the cycle of   The event wins and the bit stays set

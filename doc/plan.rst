@@ -508,7 +508,9 @@ data, so reads can be issued before earlier ones are judged. The data of
 reads in flight is held while a walk or a record write stalls the
 judgements. An edge to ``B`` takes its read step like any other, with no
 node read. The weight of every judgement is the programmed one (0 in the
-erasure phase), taken from the window's weight registers as above.
+erasure phase), read from the weight bank beside the edge's node read, so a
+weight write that the bank takes while a window decodes gives the new weight
+to the edges read after it and leaves the old one to those read before it.
 
 Record writes. A record write takes the bank's port for a step. In a visit
 nothing is judged in that step, and in the erasure phase the record of a new
@@ -613,16 +615,11 @@ fit one period. The RTL may make the choice earlier, as long as the member
 chosen and ``W`` stay as defined here.
 
 Cost. Each table entry holds 52 bits, its all-settled flag included, and
-the engine reads every edge's weight from the weight bank beside its node read
-rather than from a copy of the patch's weights. Synthesis gives 89,491 cells
-and 22,254 um2 with the SRAMs, against 64,289 cells and 18,788 um2 for the
-frozen netlist. After the scan swap that is 67.1% of the fixed outline at
-sizing, against 56%, and the outline stays as it is. Repair, hold padding
-and the clock trees add about 15,000 cells, so the routed block holds about
-104,400 cells, over the specification's ceiling of 100,000
-(``runs/17_revised_layout.rst``). The member table alone synthesizes to
-about 38,700 cells, and a smaller table or fewer read ports is the way back
-under the ceiling.
+the engine keeps no copy of the patch's weights. The member table is the
+block's largest unit: 36,572 of the 83,423 synthesized cells and 42,352 of
+the 98,234 routed and recovered ones (layout runs 62 and 62L, ``make
+profile``), so a smaller table or fewer read ports is the way to fewer
+cells.
 
 Third matching engine
 ~~~~~~~~~~~~~~~~~~~~~
